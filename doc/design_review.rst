@@ -1,0 +1,157 @@
+Fibrolite-XBAR design review
+============================
+
+The plan of Fibrolite-XBAR was reviewed against its requirements before
+design work. Concrete cases were worked through it step by step, its budgets
+were recomputed, and only faults with a failing case were kept. Every fix
+below is in the plan, and each finding is covered by the testbench run or
+flow run named in the last column.
+
+Severity is high where a target or a function failed, medium where the
+design worked only with a fix that the plan did not state, and low where a
+figure or rule was wrong but no target failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Partitions 1 and 3 share port 2's one best-effort list. Partition 1 is
+       throttled at rate 0 with its request at the head, so partition 3
+       waits for the rest of the window, and the full list then stops
+       partition 3's credits too.
+     - high
+     - One best-effort list and one credit channel per partition
+       (``ingress<p>_credit_be[7:0]``), with the bound ``be_quota`` for
+       each.
+     - throttle run: partition A throttled at rate 0 while partition B
+       streams on the same ports. B keeps its rate and A is not granted.
+   * - R2
+     - With a tail register, a request that enters an empty list and is
+       granted at once leaves its successor waiting for a link. The head
+       refill reads a stale word, and the successor is lost or sent wrong.
+       The kit's model also has single-port pins and ORs each write into
+       the old word.
+     - medium
+     - Links in flip-flop arrays, every request written on arrival and read
+       once after its grant, a slot freed only after that read, and our own
+       two-port SRAM model that replaces the word and gives unknown data on
+       a same-edge read and write.
+     - bounds run: two requests then silence, three back to back, and an
+       arrival in the same cycle as a grant on the same list. random runs.
+   * - R3
+     - With ``reserved_hp`` = 4 and the best-effort lists at their bound,
+       the high-priority channel holds 4 credits against a round trip of at
+       least 5 cycles, so a port carries at most 0.8 high-priority request
+       a cycle. The same holds while a raise of ``reserved_hp`` waits for
+       best-effort credits already granted.
+     - medium
+     - At most 16 credits outstanding on each channel, ``reserved_hp`` at
+       least 16 and reset to 16, and a raise that takes effect as granted
+       credits are spent.
+     - bounds run: high-priority throughput with the best-effort lists at
+       their bound, and a raise of ``reserved_hp`` under best-effort load.
+   * - R4
+     - A report in cycle 9,999 of a 10,000-cycle window crosses the
+       threshold. The throttle holds for the rest of the window, which is
+       no cycle, while the broadcast needs up to 8.
+     - high
+     - A throttle set in the last 8 cycles of a window is kept through the
+       next window.
+     - throttle run: a crossing in the last cycle of a window, checked with
+       ``throttle_cycles`` and through the next window.
+   * - R5
+     - A slice pulses its initial credits in cycles 1 to 4 after ``rst_n``
+       rises, but the block's counter is held in reset until cycle 2, so two
+       credits are lost and a slice with two entries hangs its egress port.
+       A sender that is not reset keeps 20 unused credits on top of a fresh
+       112 and overflows the 128 slots.
+     - high
+     - The first stage and the slices reset their link logic with
+       ``rst_n`` and send nothing before the fourth cycle after its
+       release. The block ignores link inputs while its core is in reset.
+     - core_reset run: a core reset in mid-traffic, and a request and a
+       slice credit in exactly the fourth cycle.
+   * - R6
+     - A read offered at the first ``mgmt_clk`` edge after ``rst_n`` falls
+       is taken while the core is in reset, because the core reset reaches
+       ``mgmt_clk`` only through a synchronizer.
+     - medium
+     - During a core reset the port takes and holds a read and answers it
+       after the reset with the values after reset. ``mgmt_req_ready`` is
+       low only while the management domain is in reset, and
+       ``mgmt_rst_n`` is shared with the requester.
+     - core_reset run: a read during a core reset. mgmt_reset run: a
+       management reset during a read. Both: a read in the first cycle
+       after each reset ends.
+   * - R7
+     - With the head tags in the port bands, port 0's head is about 127 um
+       from a centred allocator each way, and the loop sums to 943 ps
+       against 909 at the slow corner.
+     - high
+     - Head tags, link arrays, token buckets and egress space counters in
+       one cluster around the allocator. Only off-loop signals cross to the
+       west.
+     - placed timing at the slow corner, with the loop's worst path in the
+       run records.
+   * - R8
+     - An egress entry is reserved at grant and released at least 4 cycles
+       later, so a depth of 2 carries at most 2/4 flit per slice a cycle,
+       4 requests a cycle for the block.
+     - medium
+     - ``EGRESS_DEPTH`` at least the grant-to-release loop, which is 4, with
+       an assertion in the RTL.
+     - workload run: ``requests_per_cycle`` of 8.0 at depth 4. bounds run:
+       egress buffer full under slice back-pressure.
+   * - R9
+     - The size table gave the egress ports 5,000 cells, although their
+       fixed part needs about 2,100 and each entry about 1,200, and the
+       table did not add up.
+     - medium
+     - Size rebuilt by unit without taps and fill, and corrected from the
+       first synthesis.
+     - first synthesis's count by unit, recorded in the run records with
+       the chosen depth.
+   * - R10
+     - 13,000 um\ :sup:`2` at 46% of the whole core is 48% of the area that
+       cells can use once the keep-out is taken out.
+     - low
+     - Utilization is cell and SRAM area over the core less the keep-out,
+       and the outline is solved from it at RTL freeze.
+     - floorplan check in CI.
+   * - R11
+     - A 33.6 um macro does not fit a port band, and in staggered columns
+       each inner macro's pin edge faces the back of another, leaving about
+       55 signals to escape through a 4 um channel.
+     - low
+     - Two columns back to back facing outward, even ports west and odd
+       ports east, with the end macros moved inward.
+     - floorplan check in CI and the layout picture.
+   * - R12
+     - A partition moved to best effort in the table while its sender still
+       uses the high-priority channel is throttled but never gated. A store
+       and a later load of one line can pass each other in different lists.
+     - low
+     - The link channel is the only source of a request's class, the table
+       has no class bit, and a partition's class changes only while none of
+       its requests is in the block.
+     - throttle run: high-priority requests of a throttled partition are
+       not gated.
+
+The following were recomputed and found sound:
+
+* the 72-bit flit with even parity over four 17-bit quarters
+* the hash index range
+* the edge pin counts, 472 west pins on about 4,690 M4 tracks and 632 east
+  pins on about 3,750 tracks above the keep-out
+* the SRAM read and write paths, and the port budgets with registers at the
+  edge
+* the management port budget of 2.5 ns
+* the throttle path within 8 cycles (throttle run) and the idle latency of 8
+  cycles (latency run)
+* a static drop near 5 mV with M9 via stacks every 20 um or less

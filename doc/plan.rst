@@ -1,0 +1,734 @@
+Fibrolite-XBAR plan
+===================
+
+Fibrolite-XBAR is one of the eight L2 request crossbars of the GPU. It joins
+the eight output ports of the first crossbar stage to eight L2 slices and
+moves up to eight requests a cycle at 1.1 GHz in ASAP7. Each ingress port
+looks up the request's partition, hashes its line address to a slice within
+the partition's slice mask and queues it in the port's own two-port SRAM. A
+separable allocator at the centre of the block grants one request per slice
+per cycle, and a two-stage switch carries the granted requests to eight
+egress ports. These send 72-bit flits, which carry the partition's way mask,
+against slice credits. The slices answer every request with a hit or a miss,
+and a monitor counts the answers per partition and slice over a window and
+throttles best-effort partitions that miss too often.
+
+The isolation mechanisms follow "ESA: Improving GPU Utilization with Elastic
+Isolation for ML Inference Services". Way masks come from its section 5.3.1,
+the high-priority and best-effort queues with reserved entries from section
+5.3.2, and injection throttling from section 5.2.2. What is seen at the ports
+and registers, cycle by cycle, is given in the interface specification, and
+this plan gives the structure behind it.
+
+The block is one level, ``fibrolite_xbar``, laid out flat. The allocator loop
+touches every ingress port, so a partition boundary would cut the one path
+that must close in a cycle. Because the layout is flat, the timing of the
+sign-off run is already flat timing, and no separate flat-timing check is
+needed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 48 24
+
+   * - Unit
+     - Copies
+     - Contents
+     - Placed
+   * - ``ingress_port``
+     - 8
+     - input register, partition lookup, ``slice_hash``, SRAM write side,
+       ``credit_manager``
+     - own band at the west edge
+   * - ``request_queue``
+     - 8
+     - the SRAM, free-slot bitmap, link arrays, nine lists and their head
+       tags
+     - SRAM in the west columns, the rest in the centre cluster
+   * - ``token_bucket``
+     - 64
+     - one per port and partition, fed by eight shared ``rate_generator``
+       units
+     - centre cluster
+   * - ``switch_allocator``
+     - 1
+     - separable allocator and the egress space counters
+     - centre cluster
+   * - ``crossbar_switch``
+     - 1
+     - payload multiplexers in two pipeline stages
+     - from the cluster towards the east
+   * - ``egress_port``
+     - 8
+     - ``EGRESS_DEPTH`` entries, slice credit counter, way-mask lookup,
+       parity, output register
+     - east, above the keep-out
+   * - ``qos_monitor``
+     - 1
+     - report registers, hit and miss counters, miss totals, window timer,
+       snapshots, throttle decision and its broadcast
+     - north-east
+   * - ``config_unit``
+     - 1
+     - configuration packet decode from port 0, partition table, control
+       registers and their copies
+     - beside port 0, copies near their users
+   * - ``mgmt_port``
+     - 1
+     - the ``mgmt_clk`` domain and its handshake into ``clk``
+     - north edge, beside the monitor
+   * - wrappers
+     -
+     - ``sram_2p_128x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - with their users
+
+The request queue and the allocator loop are the hardest part, and they are
+written and tested first.
+
+Pipeline
+--------
+
+The interface specification, section "Request path", gives the cycle of each
+step for a request that finds its list empty, a free egress entry and a
+slice credit. The table below adds where each step sits and which register
+closes it. Cycle 0 is the cycle in which the request is on the ingress pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 22 30
+
+   * - Cycle
+     - Step
+     - Where
+     - Register at the end
+   * - 0
+     - request on the pins
+     - west edge
+     - input register
+   * - 1
+     - partition lookup, slice hash
+     - port band
+     - slice and list of the request
+   * - 2
+     - slot taken, SRAM written, list updated
+     - port band and cluster
+     - SRAM word, link row, list tail
+   * - 3
+     - head offered and granted
+     - cluster
+     - grant, new head, space counter
+   * - 4
+     - SRAM read address presented
+     - SRAM columns
+     - SRAM read, and the slot returns to the bitmap
+   * - 5
+     - read data into the switch
+     - cluster
+     - switch stage 1
+   * - 6
+     - one port selected for each slice
+     - cluster to east
+     - switch stage 2
+   * - 7
+     - bypass or egress buffer, way mask, parity
+     - east
+     - output register
+   * - 8
+     - flit on the egress pins
+     - east edge
+     -
+
+Request queue
+-------------
+
+Each port's SRAM is the store of a dynamically allocated multi-queue, as in
+the reference's section 5.3.2. It has 128 slots, and a word holds one
+request with its high-priority bit. Nine lists share the slots: the
+high-priority list and one best-effort list for each partition. A throttled
+partition therefore waits in its own list, and neither the other partitions
+nor high-priority traffic wait behind it.
+
+The lists are kept in flip-flops beside the SRAM so that the allocator never
+waits for a read:
+
+* a link array with 10 bits a slot, the next slot (7 bits) and the slice of
+  the next entry (3 bits), which is 1,280 flip-flops a port
+* a free-slot bitmap of 128 bits
+* for each list its head slot, head slice, tail slot and count
+
+Because the link carries the next entry's slice, a head update gives the new
+head's slice at once, and eligibility is decided from flip-flops alone.
+
+A request is written to its slot in cycle 2 and read exactly once, in the
+cycle after its grant. The slot returns to the bitmap at the end of that read
+cycle, so it can be taken again no earlier than the next cycle, and no slot is
+read and written at one edge. When a list holds one request that is granted
+in the same cycle as a new arrival on that list, the arrival becomes the head
+directly, because its link is not yet written. These collision cases are
+listed in the interface specification, section "Where requests meet".
+
+The macro is ``fakeregfile_128x64`` behind the wrapper ``sram_2p_128x64``.
+The kit's simulation model for it has single-port pins and ORs each write
+into the old word, so we use our own model. It replaces the word on a write
+and returns unknown data on a same-edge read and write of one word, which
+makes any such collision visible in simulation. The kit gives a typical
+timing view only for this macro, so every figure on an SRAM path is an
+estimate.
+
+Credits
+-------
+
+Each ingress link has nine credit channels, one high-priority and one
+best-effort channel per partition. The credit manager of each port holds the
+four bounds of the interface specification, section "Ingress link". The
+window of 16 credits on each channel comes from the credit round trip.
+
+.. list-table:: Credit round trip
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Cycle
+     - Where
+     - Step
+   * - 0
+     - credit manager
+     - a credit is chosen and loaded into the credit register
+   * - 1
+     - credit pins
+     - the pulse crosses to the first stage (450 ps budget) and is captured
+   * - 2
+     - first stage
+     - the sender counts the credit and loads the request into its output
+       register
+   * - 3
+     - request pins
+     - the request crosses back (500 ps budget) into the input register
+   * - 4
+     - credit manager
+     - the request is held, and the channel's outstanding count falls at the
+       end of the cycle
+   * - 5
+     - credit manager
+     - the same credit can be given again
+
+With a sender that answers in one cycle the round trip is 5 cycles, so 5
+credits carry one request a cycle on a channel. The first stage is across the
+die, and its own arbitration may take more than one cycle. The block and the
+link take 4 cycles of the round trip, so a window of 16 credits keeps the
+full rate for a sender that needs up to 12 cycles from capturing a credit to
+loading the request. We take 16 because it covers any reasonable sender
+pipeline, and its count (0 to 16) still fits a 5-bit counter. Nine windows
+of 16 add up to 144, more than the 128 slots, so when every channel is open
+the bound on slots is the one that acts.
+
+``reserved_hp`` is at least 16 and resets to 16, so the high-priority channel
+always keeps a full window, even with the best-effort lists at their bound.
+``be_quota`` resets to 112, which is 128 less the reset value of
+``reserved_hp``, so one best-effort partition alone can use all best-effort
+space. A raise of ``reserved_hp`` takes effect as granted best-effort credits
+are spent, and no credit is ever taken back.
+
+Allocator and the one-cycle loop
+--------------------------------
+
+Each port offers one head a cycle. It offers its high-priority head when
+that is eligible, and otherwise one eligible best-effort head in round-robin
+order over the partitions. A head is eligible when its egress buffer has a
+free entry, and a best-effort head of a throttled partition also needs a
+token. Each slice then grants one of the ports that offer to it, high
+priority first and round-robin within a class, with one pointer for each
+class and slice. A port that is not granted keeps its heads and offers again
+in the next cycle. When every port targets a distinct slice every offer is
+granted, which gives eight requests a cycle.
+
+The loop from the head tags through eligibility, port choice, slice
+arbitration and grant to the head update closes in one cycle. The next link
+of each port's offered head is read through a 128:1 multiplexer in parallel
+with slice arbitration, so that the head update after the grant is only a
+narrow select.
+
+With the head tags in the port bands, port 0's head would sit about 127 um
+from a centred allocator each way, and the loop would miss 909 ps. We
+therefore put the head tags, the link arrays that advance them, the
+free-slot bitmaps, the token buckets and the egress space counters in one
+cluster around the allocator. The head tags of all eight ports then sit
+within about 25 um of the arbiters, and the loop's wire falls to about
+50 um. At the 0.7 ps/um that the first estimate implies (178 ps for
+2 x 127 um) that is 35 ps.
+
+.. list-table:: Loop budget at the slow corner (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Head tags in the port bands
+     - Cluster at the centre
+   * - clock to output
+     - 73
+     - 73
+   * - wires
+     - 178
+     - 35
+   * - eligibility
+     - 115
+     - 115
+   * - arbitration
+     - 265
+     - 265
+   * - grant and head update
+     - 210
+     - 210
+   * - derate
+     - 45
+     - 45
+   * - setup
+     - 27
+     - 27
+   * - uncertainty
+     - 30
+     - 30
+   * - total
+     - 943
+     - 800
+   * - slack against 909
+     - -34
+     - 109
+
+The egress release enters the same loop from the east (see the next
+section). It leaves a register in the egress port, takes about 30 ps of logic
+and crosses about 65 um (46 ps) to the space counters. It then replaces the
+first half of the loop's wire, so that path comes to about 859 ps, a slack of
+50 ps. These are estimates. Placed timing at the slow corner gives the real
+figures, and the loop's worst path is kept in the run records.
+
+The signals between the cluster and the port bands are off the loop. The
+arrival's slice and list go into the cluster at the end of cycle 1, and the
+SRAM addresses and the freed-slot pulses for the credit managers come out of
+it. The read data goes from the SRAM columns into switch stage 1 at the
+centre, where a 50 um wire costs about 35 ps after the macro's 218 ps clock
+to output.
+
+Egress loop
+-----------
+
+The allocator counts the free entries of each egress buffer, including
+grants that are still in the switch. A grant reserves an entry in cycle 3.
+The entry is released in cycle 7, when its flit moves into the output
+register, so the loop from grant to release is 4 cycles. Two choices keep it
+at 4:
+
+* an empty buffer is bypassed, so a flit that arrives in cycle 7 with a slice
+  credit goes straight into the output register
+* the release is a pulse computed from registered state in the egress port,
+  and it is added to the free count in the cycle in which it occurs, so the
+  allocator can grant the freed entry in cycle 7
+
+An entry then serves one grant every 4 cycles, and a depth of D carries D/4
+flits a cycle on each slice. ``EGRESS_DEPTH`` = 4 is the smallest depth that
+carries one flit a cycle, and eight requests a cycle for the block. Depths of
+2 and 3 would give 4 and 6 requests a cycle, so a depth below the loop is
+never taken, and the RTL asserts ``EGRESS_DEPTH`` >= 4.
+
+The slice credit counter is 5 bits and starts at zero after a reset. A pulse
+on ``egress<s>_credit`` is registered at the pin and then counted, so it
+allows a flit from the third cycle after it. When a slice runs out of
+credits the entries stay reserved, eligibility for that slice stops, and the
+requests wait in their lists.
+
+Throttle path
+-------------
+
+A report that crosses a partition's threshold must stop that partition's
+best-effort requests within 8 cycles. The monitor sits in the north-east near
+the report pins, and the buckets sit at the centre, so the decision is made
+at the monitor and carried to the allocator by two broadcast registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - R
+     - report on the pins, loaded into the monitor's report register
+   * - R + 1
+     - report counted, miss total compared with the threshold, throttle
+       register set at the end of the cycle
+   * - R + 2
+     - throttle high at the monitor, first broadcast register loaded
+   * - R + 3
+     - second broadcast register, beside the buckets, loaded
+   * - R + 4
+     - the partition's best-effort heads need a token at every port
+
+The last grant of the partition's best-effort request without a token is
+therefore at most in cycle R + 3, 3 cycles after the report, against the limit
+of 8. The hop from the monitor to the buckets is about 150 um (105 ps), well
+under a cycle. The second register sits beside the buckets because the
+throttle bit feeds eligibility, which is part of the loop. A crossing in
+the last 8 cycles of a window keeps the throttle through the next window, so
+that a late crossing is still enforced.
+
+Throttling happens at the allocator, not at the pins. The partition's list
+then fills to ``be_quota``, its credits stop, and the sender is held as well.
+High-priority requests of a throttled partition are never gated.
+
+Latency
+-------
+
+An idle request is on its egress pins in cycle 8, against the limit of 10, a
+margin of 2 cycles. The flit leaves 5 cycles after its grant whenever the
+egress buffer is empty and the slice has a credit. The testbench uses that
+fixed distance to infer grant cycles from the egress pins.
+
+Monitor and windows
+-------------------
+
+The monitor registers the eight report ports and counts hits and misses in
+128 saturating 16-bit counters, one for each partition, slice and answer,
+together with a saturating 16-bit miss total for each partition. The window
+is ``window_cycles`` long, 10,000 cycles after reset, which is the epoch that
+section 7.3.1 of the reference found best. At 1.1 GHz that is 9.1 us.
+
+A counter takes at most one report a cycle, so it cannot saturate in a window
+of up to 65,535 cycles. A miss total can take eight a cycle and saturates
+after 8,192 cycles of misses on every slice, far above any useful threshold.
+
+The miss totals are updated in cycle R + 1 with a population count of the
+cycle's reports, an add, a saturation and a compare against the threshold,
+all within one cycle. In the last cycle of a window the counters, including
+that cycle's reports, are copied to the snapshots and cleared, and the
+sequence number is incremented.
+
+Each throttled partition has a token bucket at every port. Its rate generator
+adds ``throttle_rate`` (in 1/256 of a request a cycle) to an 8-bit
+accumulator each cycle, and each overflow gives one token to each of the
+partition's eight buckets. Note that the rate is therefore per port, and the
+partition's total over the block is up to eight times ``throttle_rate``.
+
+Configuration visibility
+------------------------
+
+Configuration packets arrive on port 0 and are decoded from its input
+register. The ``config_unit`` writes its master registers at the end of the
+cycle after the packet is on the pins. Port 0's own lookup reads the master
+registers, so port 0's next request uses the new value. Every other user
+reads a copy that is loaded one cycle later and placed near it: the lookups
+of ports 1 to 7, the credit managers, the monitor, the buckets and the egress
+ports. This keeps the table's fan-out across the block off the lookup path,
+at the cost of one cycle. The resulting cycles are those of the interface
+specification, section "Configuration". A way mask is read when the flit is
+built, so a request queued before a change leaves with the new mask.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Clock
+     - Period
+     - Enters
+     - Drives
+   * - ``clk``
+     - 909 ps (1.1 GHz at SS, 0.63 V, 100 C)
+     - north edge, middle
+     - about 21,000 flip-flops and the 16 SRAM clock pins
+   * - ``mgmt_clk``
+     - 5 ns, asynchronous to ``clk``
+     - north edge, east half
+     - a few hundred flip-flops of ``mgmt_port``
+   * - both, shift mode
+     - 10 ns
+     -
+     - the scan chains
+
+Each reset is synchronized in its own domain by ``reset_sync`` (two
+flip-flops) and applied synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. The raw pin drives only the synchronizer's first stage.
+The clock must run while a reset is asserted, and the core leaves reset at
+the third rising edge of ``clk`` after ``rst_n`` rises.
+
+The first stage and the slices reset their link logic with ``rst_n`` and
+send nothing before the fourth ``clk`` cycle after its release. The block
+ignores link inputs while its core is in reset. A transfer in cycle 3 would
+be taken only if the release meets the first edge, while one in cycle 4 is
+taken even if the release reaches the synchronizer one edge late. Without
+this rule a slice's initial credits fall into a counter still held in reset,
+or a sender keeps stale credits on top of fresh ones.
+
+A reset of the core alone empties every queue and clears credits, counters,
+snapshots and throttles. The management port still takes a read during it
+and answers once the core has left reset. A reset of the management domain
+alone leaves traffic running. The details are in the interface
+specification, section "Resets".
+
+The only data crossing between the domains is the management read:
+
+* a four-phase request and acknowledge, each through a ``sync_2ff``
+  synchronizer with nothing between its two stages
+* the read address, held stable in a ``mgmt_clk`` register while the request
+  is high and taken by the core after the synchronized request
+* the read data, held in a ``clk`` register that is not reset and stays
+  stable while the acknowledge is high, and taken by the management side
+  after the synchronized acknowledge
+
+After a management reset the management side waits for the acknowledge to
+fall before it takes a new request. Each crossing path keeps a maximum-delay
+bound in the constraints.
+
+Clock gating
+------------
+
+Register groups that load rarely sit behind ``clock_gate``, which holds the
+kit's ``ICGx1_ASAP7_75t_R``. The groups are:
+
+* the link array rows, one gate per row or per small group of rows
+* the monitor's counters, in groups, since they load only on reports
+* the snapshots, behind one gate that opens at the end of a window
+* the configuration registers and their copies
+* the egress buffer entries
+
+Because resets are synchronous, the enable of each gate includes the reset,
+so that reset reaches the group. The gate's test enable is ``scan_en``, so
+every gated group shifts in scan mode.
+
+Scan
+----
+
+The block has full scan in 16 chains. Chains 0 to 14 hold the ``clk``
+domain, about 1,400 flip-flops each, and chain 15 holds only the management
+domain, so each chain is shifted by one clock. At 10 ns a core chain loads in
+about 14 us.
+
+The scan flip-flop is ``SDFH``, which has only a QN output, so the data is
+inverted at every stage of a chain. Flip-flops are swapped for scan ones after
+the floorplan and stitched by location after a first global placement. No
+chain ends on a synchronizer's first stage. A scan shift simulation through
+every chain checks the stitching and the inversions, and the run records
+give each chain's length.
+
+Floorplan
+---------
+
+The data flows from west to east, and the outline is a rectangle about 1.5
+times taller than wide. Utilization is cell and SRAM area over the core less
+the keep-out. The first estimate is about 14,000 um\ :sup:`2` of cells and
+SRAMs at 46%:
+
+* core less keep-out: 14,000 / 0.46 = 30,400 um\ :sup:`2`
+* core, with the keep-out a tenth of it: 30,400 / 0.9 = 33,800 um\ :sup:`2`
+* width W from 1.5 W\ :sup:`2` = 33,800: W = 150 um, height 225 um
+
+The floorplan script solves the same equation from the synthesized area, and
+the outline is fixed at RTL freeze.
+
+The keep-out is the south-east rectangle, half the width by a fifth of the
+height (75 x 45 um, 3,375 um\ :sup:`2`). It holds no cells and no routing
+below M6, and its part of the east edge has no pins. It is kept for the
+chip's thermal sensor and process monitor.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - Edge
+     - Pins
+     - Count
+     - Tracks
+   * - west
+     - ingress ports 0 to 7, port 0 at the north, 59 pins a port
+     - 472
+     - 4,690 on M4 over 225 um, 10% used
+   * - east
+     - egress and report pins of slices 0 to 7, slice 0 at the north, 79 a
+       slice, all above the keep-out
+     - 632
+     - 3,750 on M4 over 180 um, 17% used
+   * - north
+     - ``clk`` and ``rst_n`` in the middle, scan pins in the west half,
+       management pins in the east half
+     - 65
+     - 3,125 on M5 over 150 um
+
+Each ingress port has a band of 225 / 8 = 28 um at the west edge for its
+input register, lookup, hash and SRAM write side. A 33.6 um macro does not
+fit in a band, so the eight SRAMs stand in two columns back to back near the
+west edge. The west column holds the even ports and faces west, and the east
+column holds the odd ports and is mirrored to face east, so that every pin
+edge faces open logic. Each macro is centred on its port's band. In a column
+the centres are 56 um apart, leaving 22 um between macros. The macros of
+ports 0 and 7 would reach past the core edge by about 3 um, so they move
+inward. The macros obstruct M1 to M4 only, and signals cross them on M5 to
+M7.
+
+The cluster (link arrays, head tags, bitmaps, buckets, space counters and
+allocator) takes the middle of the core between the SRAM columns and the
+switch. Its link arrays alone are 10,240 flip-flops, about 3,700 um\ :sup:`2`
+as scan flip-flops. The switch runs from the cluster to the east. The egress
+buffers, flit assembly and pins are at the east, slice 0 at the north, and
+the buffers of slices 6 and 7 move north and west of the keep-out. The
+monitor, the snapshots and the management port sit in the north-east near
+the report pins and the management pins.
+
+::
+
+              scan pins   clk rst_n     mgmt pins
+            +----------------------------------------------+
+     port 0 |    |S0|  |                       monitor     | slice 0
+            |    |  |  |                       mgmt port   | slice 1
+     port 1 |    |  |S1|                                   |
+            |    |  |  |                                   | slice 2
+     port 2 |    |S2|  |                                   | slice 3
+            |    |  |  |  cluster:                egress   |
+     port 3 |    |  |S3|  link arrays,   switch   buffers  | slice 4
+            |    |  |  |  head tags,     ------>           | slice 5
+     port 4 |    |S4|  |  buckets,                         |
+            |    |  |  |  allocator                        | slice 6
+     port 5 |    |  |S5|                                   | slice 7
+            |    |  |  |           +-----------------------+
+     port 6 |    |S6|  |           |                       |
+            |    |  |S7|           |  keep-out 75 x 45 um  |
+     port 7 |    |  |  |           |                       |
+            +----------------------------------------------+
+
+The sketch is not to scale, and Sn is the SRAM of port n. The report input
+registers can stay in the monitor because the lowest report pins are about
+150 um away (105 ps), well within the 469 ps that the 410 ps budget leaves.
+
+Power
+-----
+
+The grid uses M8 and M9 straps, with via stacks down to the M1 and M2 rails
+and to the SRAMs' M4 supply stripes. The M9 straps are at most 20 um apart,
+and one pair runs over each SRAM column so that every macro's stripes are
+reached. The block's supply pins are the M9 straps.
+
+The static drop must stay within 2% of each rail, which is 14 mV at 0.7 V,
+with 2.5 mW for each SRAM. A rough estimate, taking about 50 mW for the logic
+as an allowance until the workload's power figure exists:
+
+* cell current density: 71 mA over about 28,000 um\ :sup:`2` of rows, 2.5
+  uA/um\ :sup:`2`, or 1.4 uA per um of a supply rail
+* M1 and M2 rails in parallel have about 28 ohm/um, so a rail segment fed at
+  both ends every 20 um drops about 2 mV
+* a via stack from M9 to the rails has about 50 ohm and carries about 28 uA,
+  which adds about 1.4 mV
+* each SRAM draws 3.6 mA through about 44 supply stripes, each reached by
+  one stack, which gives about 4 mV at the macro
+
+The worst drop is thus near 5 mV, about a third of the limit. The chip's
+grid above the M9 pins has a drop of its own, which adds to ours, so the
+block keeps to its 2% share.
+
+Layers and threshold voltages
+-----------------------------
+
+Signals are routed on M1 to M7, and M8 and M9 carry only the grid. Cells are
+LVT, RVT and SLVT. SLVT is limited to 35% of the cells, and LVT is not
+limited. SLVT is meant for the allocator loop and the egress release, and
+the share is checked on the placed design.
+
+Size
+----
+
+.. list-table:: Size estimate by unit
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cells
+   * - ingress ports and queues, 8
+     - 36,000
+   * - token buckets and rate generators
+     - 1,500
+   * - allocator and switch
+     - 6,000
+   * - egress ports at depth 4, 8
+     - 7,000
+   * - monitor and snapshots
+     - 9,000
+   * - configuration and management
+     - 1,500
+   * - tree, repair and hold buffers
+     - 4,000
+   * - total
+     - 65,000
+
+Taps and fill are not counted. The link arrays, about 10,000 flip-flops over
+the eight ports, put the total above the customer's estimate of 45,000 to
+55,000 cells. The egress ports need about 2,100 cells for their fixed part
+and about 1,200 for each entry across the eight ports. A depth of 2 would
+save only 2,400 cells and halve the throughput, so the depth stays at 4. The
+first synthesis gives the real count by unit, and the count and the reason
+for the difference are recorded in the run records.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - ``clk``
+     - 909 ps at SS, 0.63 V, 100 C, hold also checked at FF
+   * - ``mgmt_clk``
+     - 5 ns, asynchronous
+   * - scan shift
+     - 10 ns on both clocks
+   * - uncertainty
+     - 30 ps setup, 10 ps hold
+   * - on-chip variation
+     - 5% derate, 10% on the SRAM, which has a typical view only
+   * - idle latency
+     - at most 10 cycles (8 planned)
+   * - throttle
+     - at most 8 cycles from report to last grant (3 planned)
+   * - throughput
+     - 8 requests a cycle to distinct slices
+   * - layer RC before routing
+     - wire capacitance of nets over 20 um within 10% of extraction at the
+       median and within 25% for nine nets in ten
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Ports
+     - Clock
+     - Outside
+     - Left inside the block
+   * - ``ingress<p>_valid``, ``_hp``, ``_request``
+     - ``clk``
+     - 500 ps
+     - 379 ps to the input register
+   * - ``ingress<p>_credit_hp``, ``_credit_be``
+     - ``clk``
+     - 450 ps
+     - 429 ps from the credit register
+   * - ``egress<s>_valid``, ``_flit``
+     - ``clk``
+     - 360 ps
+     - 519 ps from the output register
+   * - ``egress<s>_credit``, ``report<s>_*``
+     - ``clk``
+     - 410 ps
+     - 469 ps to the first register
+   * - ``mgmt_req_*``, ``mgmt_rsp_*``
+     - ``mgmt_clk``
+     - 2.5 ns
+     - 2.47 ns
+
+The remainder is the period less the outside budget and the setup
+uncertainty, counted from the mean clock arrival at the block's registers.
+The ingress and egress ports are registered at the edge, so their remainder
+holds a short wire and a register's setup or clock to output. The report and
+slice credit inputs are registered in the monitor and the egress ports.
+
+The setup margins for placement, clock tree and global route are set by
+correlation with sign-off and are kept in the correlation records.
