@@ -1,0 +1,91 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk mgmt_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk mgmt_clk}]
+
+# MODE
+# Shift mode holds scan_en high, so every flip-flop loads its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has a typical view only, so its delays and its setup check carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# PORT DRIVE AND LOAD
+# Neighbours drive through a x4 buffer and load each output with about 25 um of wire and one gate input.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set management [at_mean_arrival mgmt_clk]
+
+# SCAN PORTS
+# Chains 0 to 14 shift on clk and chain 15, the management domain, on mgmt_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 4000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$management -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$management -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$management -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$management -min 0 [get_ports {scan_out[15]}]
+
+# FUNCTIONAL PORTS
+# The tester holds these steady while it shifts. They keep their functional budgets so that
+# no endpoint is left unconstrained.
+set ingress_inputs [get_ports {ingress?_valid ingress?_hp ingress?_request*}]
+set ingress_credits [get_ports {ingress?_credit_hp ingress?_credit_be*}]
+set egress_outputs [get_ports {egress?_valid egress?_flit*}]
+set slice_inputs [get_ports {egress?_credit report?_valid report?_hit report?_partition*}]
+set management_inputs [get_ports {mgmt_req_valid mgmt_req_addr* mgmt_rsp_ready}]
+set management_outputs [get_ports {mgmt_req_ready mgmt_rsp_valid mgmt_rsp_data*}]
+set_input_delay {*}$core -max 500 $ingress_inputs
+set_input_delay {*}$core -min 0 $ingress_inputs
+set_output_delay {*}$core -max 450 $ingress_credits
+set_output_delay {*}$core -min 0 $ingress_credits
+set_output_delay {*}$core -max 360 $egress_outputs
+set_output_delay {*}$core -min 0 $egress_outputs
+set_input_delay {*}$core -max 410 $slice_inputs
+set_input_delay {*}$core -min 0 $slice_inputs
+set_input_delay {*}$management -max 2500 $management_inputs
+set_input_delay {*}$management -min 0 $management_inputs
+set_output_delay {*}$management -max 2500 $management_outputs
+set_output_delay {*}$management -min 0 $management_outputs
+
+# RESETS
+# The raw resets get an input delay only so that their synchronizers' first stages count as constrained.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$management 0 [get_ports mgmt_rst_n]
+# rst_n is asynchronous and feeds only the first stage of u_core_reset. It is bounded to one core period and has no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous, so a hold check against clk has no meaning.
+set_false_path -hold -from [get_ports rst_n]
+# mgmt_rst_n is asynchronous and feeds only the first stage of u_mgmt_reset. It gets the same bound as rst_n.
+set_max_delay 909 -ignore_clock_latency -from [get_ports mgmt_rst_n]
+# mgmt_rst_n is asynchronous, so a hold check against mgmt_clk has no meaning.
+set_false_path -hold -from [get_ports mgmt_rst_n]
+
+# CROSSINGS
+# The two clocks stay asynchronous while shifting. Every chain stays inside one domain, so the
+# paths between domains are functional ones and keep their functional bound of one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
+# Core-to-management paths cross asynchronous clocks, where hold has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
+# Management-to-core paths keep the same bound of one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
+# Management-to-core paths cross asynchronous clocks, where hold has no meaning.
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
