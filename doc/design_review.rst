@@ -142,6 +142,24 @@ figure or rule was wrong but no target failed.
        its requests is in the block.
      - throttle run: high-priority requests of a throttled partition are
        not gated.
+   * - R13
+     - A sender streams one best-effort partition on a port. The other
+       seven channels take round-robin credits up to 16 each, 112 in all,
+       which fills the class share of 128 less a ``reserved_hp`` of 16, so
+       the streaming partition gets no credit and its port stops.
+     - high
+     - Each best-effort window is an eighth of the class share, 14 after
+       reset, so idle channels hold at most 98 credits.
+     - workload run, in which every port streams a single best-effort
+       partition.
+   * - R14
+     - An egress release seen by the allocator one cycle later holds each
+       entry for five cycles, so a depth of 4 carries 0.8 flits a cycle per
+       slice and 6.4 requests a cycle for the block.
+     - high
+     - The release, computed from egress registers only, counts as a free
+       entry in its own cycle, so the loop is four cycles.
+     - workload run (``requests_per_cycle`` of 8.0).
 
 The following were recomputed and found sound:
 

@@ -185,8 +185,10 @@ The credit manager of each port holds four bounds at all times:
 
    * - Bound
      - Limit
-   * - credits outstanding on one channel
+   * - credits outstanding on the high-priority channel
      - at most 16
+   * - credits outstanding on one best-effort channel
+     - at most (128 - ``reserved_hp``) / 8, rounded down (14 after reset)
    * - requests held by the port plus credits outstanding on all channels
      - at most 128
    * - best-effort requests held plus best-effort credits outstanding
@@ -204,7 +206,10 @@ is checked first, so that a best-effort credit never takes the last slot
 from it.
 
 ``reserved_hp`` is at least 16, so the high-priority channel always keeps
-its full window of 16. When ``reserved_hp`` is raised while best-effort
+its full window of 16. A best-effort window is an eighth of the class share,
+so best-effort channels that a sender leaves idle hold at most seven eighths
+of it, and a partition that streams alone on a port keeps a window of 14
+after reset. When ``reserved_hp`` is raised while best-effort
 credits are outstanding, the best-effort bound is restored as those credits
 are spent, and no credit is taken back.
 

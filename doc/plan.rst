@@ -218,10 +218,18 @@ credits carry one request a cycle on a channel. The first stage is across the
 die, and its own arbitration may take more than one cycle. The block and the
 link take 4 cycles of the round trip, so a window of 16 credits keeps the
 full rate for a sender that needs up to 12 cycles from capturing a credit to
-loading the request. We take 16 because it covers any reasonable sender
-pipeline, and its count (0 to 16) still fits a 5-bit counter. Nine windows
-of 16 add up to 144, more than the 128 slots, so when every channel is open
-the bound on slots is the one that acts.
+loading the request. We take 16 for the high-priority channel because it
+covers any reasonable sender pipeline, and its count (0 to 16) still fits a
+5-bit counter.
+
+A best-effort channel gets an eighth of the class share, (128 -
+``reserved_hp``) / 8 rounded down, which is 14 after reset. A flat window of
+16 would let seven idle partitions hold 7 x 16 = 112 credits, the whole
+class share at reset, and a partition that streams alone on the port would
+then get no credit at all. With windows of 14 the idle channels hold at most
+98, and the streaming partition keeps 14, which covers its 6 cycles from
+credit to freed slot. A larger ``reserved_hp`` shrinks the windows with the
+share, down to none at 128.
 
 ``reserved_hp`` is at least 16 and resets to 16, so the high-priority channel
 always keeps a full window, even with the best-effort lists at their bound.
