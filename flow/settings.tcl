@@ -1,0 +1,79 @@
+proc env_or_default {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# INPUTS
+set design_top fibrolite_xbar
+set build_dir [env_or_default BUILD build]
+set setup_file [env_or_default SETUP $build_dir/setup/technology.tcl]
+set netlist_file [env_or_default NETLIST $build_dir/synth/fibrolite_xbar.v]
+set sdc_file [env_or_default SDC constraints/func.sdc]
+set shift_sdc_file [env_or_default SDC_SHIFT constraints/shift.sdc]
+set pnr_dir $build_dir/pnr
+set report_dir $pnr_dir/reports
+set threads [expr {min([env_or_default THREADS 8], 8)}]
+
+# FLOORPLAN
+set core_utilization 46.0             ;# percent of cell and SRAM area over the core less the keep-out
+set die_aspect 1.5                    ;# height over width
+set core_margin 1.08                  ;# 20 sites and 4 rows, so rows and tracks stay in step with the die
+set keepout_width_share 0.5           ;# south-east keep-out, share of the die width
+set keepout_height_share 0.2          ;# and of the die height
+set port_count 8
+
+# The SRAM columns stand this far from the west edge of the core. The strip
+# holds each port's input register, lookup and write side, and its rows must
+# stay wider than 14 um or they get no tap.
+set sram_master fakeregfile_128x64
+set sram_west_gap 20.0
+set sram_halo 2.0
+# Macro corners snap to 2.16 um, a whole number of rows (0.27) and of M4 tracks
+# (0.048), so the SRAM pins land on track.
+set sram_snap 2.16
+
+# The tap checkerboard puts a tap every 50 um in a row, shifted by half
+# between neighbouring rows, so every well sees one each 25 um and no cell is
+# more than 12.5 um from a tap along either of its wells (the kit allows 30).
+set tap_distance 25.0
+
+set pin_horizontal_layer M4
+set pin_vertical_layer M5
+set north_centre_span 12.0            ;# clk, rst_n and scan_en around the middle of the north edge
+set management_pin_share 0.25         ;# east part of the north edge for the management port
+
+# POWER GRID
+set rail_width 0.018
+set ring_width 0.4                    ;# M8 and M9 ring in the core margin
+set ring_spacing 0.1
+set ring_offset 0.1
+set m9_strap_width 1.2
+# A VDD and a VSS strap must both cross every SRAM (8.36 um wide), so the
+# pitch of one net stays below the macro width less a strap.
+set m9_strap_pitch 5.4
+set m8_m9_cut_pitch 0.114
+
+# SCAN
+set scan_chain_count 16
+set scan_management_chain 15
+set scan_management_clock mgmt_clk
+set scan_flop_pattern {^SDF[HL]x}
+set synchronizer_first_stage {*first_stage*}
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+# Dense clusters keep the allocator loop short. Global routing of the placed
+# block still shows no overflow at this density.
+set place_density 0.80
+set place_seed 1
+set port_buffer BUFx4_ASAP7_75t_L
+set allocator_loop_cells {^(u_allocator|g_port\\?\[[0-9]+\\?\]\.u_queue)\.}
+
+# CHECKS
+set check_utilization_below 2.0       ;# points under the target that the placed block may show
+set check_utilization_above 8.0       ;# points over it, for repair, port and scan-enable buffers
+set check_aspect_tolerance 0.05
+set check_centre_tolerance 0.125      ;# share of the width that clk and rst_n may stray from the middle

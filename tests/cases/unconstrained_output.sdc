@@ -1,0 +1,2 @@
+source constraints/func.sdc
+unset_output_delay -clock clk [get_ports egress0_valid]

@@ -1,0 +1,1 @@
+unset_output_delay -clock clk [get_ports egress0_valid]
