@@ -1,0 +1,72 @@
+include = "signoff/fibrolite_xbar.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/fibrolite_xbar.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PORTS
+# Scan ports are timed in the functional mode too, against the ingress budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# In shift every port keeps at least the tightest functional budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters only its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["shift"]
+reason = "in shift every flip-flop loads its scan input, and the raw resets reach the reset synchronizers only as data"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.request", "u_mgmt.acknowledge"]
+reason = "the four-phase read handshake between mgmt_clk and clk, one two-flop synchronizer in each direction"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.request_address", "u_mgmt.read_hold"]
+reason = "the read address and the read data are loaded before their request or acknowledge rises and held until it falls"
