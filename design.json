@@ -21,24 +21,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "mgmt_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mgmt_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fibrolite_xbar_tb",
-    "files": ["tb/xbar_model.sv", "tb/fibrolite_xbar_tb.sv"],
+    "files": [
+      "tb/xbar_model.sv",
+      "tb/fibrolite_xbar_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=throttle",
+      "+test=bounds",
+      "+test=config",
+      "+test=mgmt",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/xbar_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_requests_per_cycle", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": ["ESA: Improving GPU Utilization with Elastic Isolation for ML Inference Services"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ESA: Improving GPU Utilization with Elastic Isolation for ML Inference Services"
+    ]
+  }
 }
