@@ -75,8 +75,9 @@ figure or rule was wrong but no target failed.
      - The first stage and the slices reset their link logic with
        ``rst_n`` and send nothing before the fourth cycle after its
        release. The block ignores link inputs while its core is in reset.
-     - core_reset run: a core reset in mid-traffic, and a request and a
-       slice credit in exactly the fourth cycle.
+     - core_reset run: a core reset in mid-traffic, a slice credit and a
+       report in exactly the fourth cycle, and a request in the fifth, the
+       first cycle after the first credit.
    * - R6
      - A read offered at the first ``mgmt_clk`` edge after ``rst_n`` falls
        is taken while the core is in reset, because the core reset reaches

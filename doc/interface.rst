@@ -414,12 +414,13 @@ Resets
 
 Each reset is synchronized in its own domain and applied synchronously.
 A reset must be held low for at least four cycles of its own clock.
-The core leaves reset at the third rising edge of ``clk`` after ``rst_n``
-rises, and link inputs are ignored until then. The first stage and the
-slices reset their link logic with ``rst_n`` and send nothing before the
-fourth ``clk`` cycle after ``rst_n`` rises, counting the cycle that ends
-with the first rising edge after it as cycle 1. A request or slice credit
-in cycle 4 is taken.
+Counting the cycle that ends with the first rising edge of ``clk`` after
+``rst_n`` rises as cycle 1, the core's registers take their first step out
+of reset at the end of cycle 3. Link inputs are sampled from that edge on,
+and are ignored at every earlier edge. The first stage and the slices reset
+their link logic with ``rst_n`` and send nothing before cycle 4. A slice
+credit or a report in cycle 4 is taken. The first ingress credits are on
+the pins in cycle 4, so the earliest request is in cycle 5.
 
 A reset of the core alone empties every queue, clears all credits, counters,
 snapshots, throttles and buckets, and returns every configuration register
