@@ -67,7 +67,7 @@ check-guards: $(PNR)/2_place.odb
 	PNR_RUN="$(PNR_RUN)" tests/guards.sh
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,goals --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
 
 early: $(PNR)/2_place.odb
 	signoff run $(CONFIG) --early $(PNR)/2_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
@@ -81,8 +81,11 @@ signoff:
 clean:
 	rm -rf $(BUILD)/setup $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps
 
+# The viewer draws no cell below about a pixel a row, so the picture is
+# drawn large and then reduced.
 picture: $(PNR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PNR)/2_place.def IMAGE=$(PNR)/reports/placed.png openroad -no_init -exit flow/picture.tcl
+	magick $(PNR)/reports/placed.png -resize 440x -colors 32 $(PNR)/reports/placed_small.png
 
 FORCE:
 

@@ -3,6 +3,7 @@ source $flow_dir/settings.tcl
 source $setup_file
 set layout [env_or_default LAYOUT $pnr_dir/2_place.def]
 set image [env_or_default IMAGE $report_dir/placed.png]
+set pixels [env_or_default PIXELS 1200]
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -20,5 +21,5 @@ set view {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
 }
-append view [list save_image -resolution [expr {$height / 1200.0}] $image]
+append view [list save_image -resolution [expr {$height / double($pixels)}] $image]
 gui::show $view false
