@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in
+ps, hold at the corner named, area is standard-cell and SRAM area from
+synthesis or placement in um2. A dash is a figure that the stage does not
+give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - R01
+     - before 1ef19ca
+     - synthesis
+     - +5 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,405
+     - first synthesis, ``EGRESS_DEPTH``
+   * - R02
+     - before 1ef19ca
+     - placement
+     - -31 at 0.80
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - placement density
+   * - R03
+     - 1ef19ca
+     - placement
+     - -5.8
+     - -5.8
+     - +17.6 (SS)
+     - \-
+     - \-
+     - 17,960
+     - placed timing and the allocator loop

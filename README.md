@@ -1,0 +1,79 @@
+# Fibrolite-XBAR
+
+Fibrolite-XBAR is the QoS-partitioned L2 request crossbar of an inference
+GPU, in ASAP7 at 1.1 GHz. It joins the eight ports of the first crossbar
+stage to eight L2 slices. Each ingress port looks up the request's partition,
+hashes its line address to a slice within the partition's slice mask and
+queues it in its own two-port SRAM, in nine lists (high priority, and best
+effort per partition). A separable allocator grants one request per slice
+per cycle, and the egress ports send 72-bit flits with the partition's way
+mask against slice credits. A monitor counts the slices' hit and miss
+reports per partition and throttles best-effort partitions at every ingress
+port. The block is laid out flat as one level, `fibrolite_xbar`.
+
+<img src="runs/placed.png" alt="Placed layout" width="300">
+
+Placed layout (run R03): the SRAM columns at the west, the allocator
+cluster at the centre, egress at the east and the keep-out at the south-east.
+
+## Targets and results
+
+Figures are from commit 1ef19ca's RTL and scripts (runs R01 and R03, and the
+sign-off command's bench groups on that RTL). The layout has reached
+placement only, so every routed and sign-off figure is still open.
+
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| Throughput, every port to its own slice | 8 requests a cycle | 8.000 (bench, workload) | met |
+| Idle latency | at most 10 cycles | 8 (bench, latency) | met |
+| Report to last grant of a throttled partition | at most 8 cycles | 3 (bench, throttle) | met |
+| Core clock at SS, 0.63 V, 100 C | 909 ps | WNS -5.8 ps placed, ideal clocks | open (no tree or routing yet) |
+| Management clock, port budget | 5 ns, 2.5 ns | not timed beyond placement | open |
+| Hold at SS and FF | 10 ps uncertainty | +17.6 ps at SS placed; FF not run | open |
+| Cells | about 50,000 (45,000 to 55,000) | 82,302 synthesized | missed, see runs R01 |
+| Outline | 1.5 times taller than wide, 46% utilization | 164.4 x 246.5 um die, 46% at floorplan | met at floorplan |
+| Keep-out, pins, SRAM columns, 16 scan chains | as planned | floorplan check passes | met at placement |
+| SLVT share | at most 35% of cells | 5.1% at synthesis (R01) | no own script yet |
+| Static IR drop | 2% a rail, 2.5 mW a SRAM | not run | open |
+| Layer RC against extraction | 10% median, 25% for nine in ten | not run | open |
+| Stage setup margins | written, none failing at sign-off | not derived | open |
+| Sign-off | SIGNOFF PASS | bench groups pass; whole run not made | open |
+
+## Closed and open
+
+Closed: the specification and plan, the full-size RTL with its testbench
+(ten runs, passing under the sign-off command's bench group), constraints
+for both modes, synthesis, and the flow through placement with its guards,
+floorplan check and equivalence proof.
+
+Open: clock trees, routing, GDS and a whole sign-off run; the own checks for
+Vt mix, IR drop, layer RC and stage margins; the size, which is far above
+the customer's estimate (see `signoff/pending`). The design is not signed
+off.
+
+## Using it
+
+The tools the project needs are the sign-off command `signoff`, and the
+synthesis, place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), with OpenROAD and KLayout. The test
+command is
+
+    make ci
+
+which runs the sign-off command's bench groups, the flow through placement
+with its guards, the floorplan and scan check, the early constraint check on
+the placed DEF and the equivalence proof of the placed netlist. `make place`
+builds the layout through placement in `build/`, and `make signoff` runs the
+whole sign-off command.
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file, and the SRAM model |
+| `tb/` | the testbench and the reference model |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | technology set-up and the place-and-route stages |
+| `tools/` | tool commands, the synthesis script and tool notes |
+| `scripts/` | the project's own checks and CI steps |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | plan, interface specification, review table, integration notes |
+| `runs/` | run table and run records |
