@@ -14,3 +14,5 @@ EQUIV_PLACED := tools/equiv.sh placed
 
 # CHECKS
 FLOORPLAN_CHECK := tools/floorplan_check.sh
+SIM_CHECK := tools/simulate.sh
+CELL_MODELS := tools/cell_models.sh
