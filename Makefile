@@ -19,7 +19,7 @@ CONFIG := signoff/$(TOP).toml
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: check-guards picture ci all setup synth floorplan place check-floorplan bench early equiv ci signoff clean FORCE
+.PHONY: check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench early equiv ci signoff clean FORCE
 
 all: place
 
@@ -65,6 +65,18 @@ check-floorplan: $(PNR)/2_place.odb
 
 check-guards: $(PNR)/2_place.odb
 	PNR_RUN="$(PNR_RUN)" tests/guards.sh
+
+check-scan: $(PNR)/2_place.odb
+	PNR_RUN="$(PNR_RUN)" SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" scripts/check_scan_shift.py
+
+check-xstate: $(NETLIST)
+	SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" scripts/check_xstate.py
+
+check-vt: $(PNR)/2_place.odb
+	scripts/check_vt_mix.py $(PNR)/2_place.def
+
+check-cases: $(PNR)/2_place.odb
+	PNR_RUN="$(PNR_RUN)" SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" tests/check_cases.sh
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,goals --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)

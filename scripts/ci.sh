@@ -24,6 +24,10 @@ step bench make bench
 step flow make place
 step floorplan make check-floorplan
 step guards make check-guards
+step scan make check-scan
+step xstate make check-xstate
+step vt make check-vt
+step check-cases make check-cases
 step early make early
 step equivalence make equiv
 
