@@ -643,36 +643,56 @@ the share is checked on the placed design.
 Size
 ----
 
-.. list-table:: Size estimate by unit
+The plan's first estimate, built per unit, was 65,000 cells. The first
+synthesis (run R01) counted 82,343 cells with 24,663 registers, and the
+current RTL gives 82,302 (run R03). We take about 82,000 cells as the
+planned size, with the counts below.
+
+.. list-table:: Size by unit
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 18 18 18
 
    * - Part
-     - Cells
-   * - ingress ports and queues, 8
+     - Estimate
+     - Synthesis
+     - Flip-flops
+   * - ingress ports and queues, 8, with the SRAMs
      - 36,000
-   * - token buckets and rate generators
-     - 1,500
-   * - allocator and switch
-     - 6,000
+     - 49,239
+     - 15,920
+   * - allocator, token buckets, rate generators and switch
+     - 7,500
+     - 7,718
+     - 1,344
    * - egress ports at depth 4, 8
      - 7,000
+     - 6,359
+     - 2,368
    * - monitor and snapshots
      - 9,000
+     - 16,973
+     - 4,451
    * - configuration and management
      - 1,500
+     - 2,032
+     - 576
    * - tree, repair and hold buffers
      - 4,000
-   * - total
-     - 65,000
+     - not yet built
+     - \-
 
-Taps and fill are not counted. The link arrays, about 10,000 flip-flops over
-the eight ports, put the total above the customer's estimate of 45,000 to
-55,000 cells. The egress ports need about 2,100 cells for their fixed part
-and about 1,200 for each entry across the eight ports. A depth of 2 would
-save only 2,400 cells and halve the throughput, so the depth stays at 4. The
-first synthesis gives the real count by unit, and the count and the reason
-for the difference are recorded in the run records.
+Taps and fill are not counted. Two units account for the difference. The
+queues hold the 10,240 link flip-flops and a register for the second entry
+of each list (720 flip-flops), which takes the 128:1 link read out of the
+one-cycle loop. The monitor's 2,048 counter and 2,048 snapshot flip-flops
+each need a saturating incrementer or a load path, about 17,000 cells
+against the 9,000 estimated.
+
+The customer's estimate of 45,000 to 55,000 cells is missed by about half
+again, and no egress depth reaches it. A depth of 2 would save about 2,400
+cells and halve the throughput, so ``EGRESS_DEPTH`` stays at 4, the
+smallest depth that carries a flit a cycle. The miss is listed as an open
+item in the sign-off configuration's pending list.
 
 Timing targets
 --------------
