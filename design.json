@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",
