@@ -79,7 +79,7 @@ check-cases: $(PNR)/2_place.odb
 	PNR_RUN="$(PNR_RUN)" SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" tests/check_cases.sh
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,goals --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
 
 early: $(PNR)/2_place.odb
 	signoff run $(CONFIG) --early $(PNR)/2_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)

@@ -33,7 +33,7 @@ placement only, so every routed and sign-off figure is still open.
 | Cells | about 50,000 (45,000 to 55,000) | 82,302 synthesized | missed, see runs R01 |
 | Outline | 1.5 times taller than wide, 46% utilization | 164.4 x 246.5 um die, 46% at floorplan | met at floorplan |
 | Keep-out, pins, SRAM columns, 16 scan chains | as planned | floorplan check passes | met at placement |
-| SLVT share | at most 35% of cells | 5.1% at synthesis (R01) | no own script yet |
+| SLVT share | at most 35% of cells | 5.6% placed (make check-vt) | met at placement |
 | Static IR drop | 2% a rail, 2.5 mW a SRAM | not run | open |
 | Layer RC against extraction | 10% median, 25% for nine in ten | not run | open |
 | Stage setup margins | written, none failing at sign-off | not derived | open |
