@@ -49,3 +49,13 @@ give.
      - \-
      - 17,960
      - placed timing and the allocator loop
+   * - R04
+     - f4a6d85
+     - function checks and CI
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bench, coverage and mutants under the sign-off command

@@ -18,38 +18,43 @@ cluster at the centre, egress at the east and the keep-out at the south-east.
 
 ## Targets and results
 
-Figures are from commit 1ef19ca's RTL and scripts (runs R01 and R03, and the
-sign-off command's bench groups on that RTL). The layout has reached
-placement only, so every routed and sign-off figure is still open.
+Bench figures are from the sign-off command's bench groups on commit
+f4a6d85 (run R04). Layout figures are from commit 1ef19ca's RTL and the
+flow through placement (runs R01 and R03). The layout has reached placement
+in the committed flow, so every routed and sign-off figure is still open.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Throughput, every port to its own slice | 8 requests a cycle | 8.000 (bench, workload) | met |
-| Idle latency | at most 10 cycles | 8 (bench, latency) | met |
-| Report to last grant of a throttled partition | at most 8 cycles | 3 (bench, throttle) | met |
-| Core clock at SS, 0.63 V, 100 C | 909 ps | WNS -5.8 ps placed, ideal clocks | open (no tree or routing yet) |
+| Throughput, every port to its own slice | 8 requests a cycle | 8.000 (R04) | met |
+| Idle latency | at most 10 cycles | 8 (R04) | met |
+| Report to last grant of a throttled partition | at most 8 cycles | 3 (R04) | met |
+| Coverage of lines and branches | 90% | 100% and 100% (R04) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (R04) | met |
+| Core clock at SS, 0.63 V, 100 C | 909 ps | WNS -5.8 ps placed, ideal clocks (R03) | open (no tree or routing yet) |
 | Management clock, port budget | 5 ns, 2.5 ns | not timed beyond placement | open |
-| Hold at SS and FF | 10 ps uncertainty | +17.6 ps at SS placed; FF not run | open |
-| Cells | about 50,000 (45,000 to 55,000) | 82,302 synthesized | missed, see runs R01 |
-| Outline | 1.5 times taller than wide, 46% utilization | 164.4 x 246.5 um die, 46% at floorplan | met at floorplan |
-| Keep-out, pins, SRAM columns, 16 scan chains | as planned | floorplan check passes | met at placement |
-| SLVT share | at most 35% of cells | 5.6% placed (make check-vt) | met at placement |
+| Hold at SS and FF | 10 ps uncertainty | +17.6 ps at SS placed (R03); FF not run | open |
+| Cells | about 50,000 (45,000 to 55,000) | 82,302 synthesized (R03) | missed, see R01 |
+| Outline | 1.5 times taller than wide, 46% utilization | 164.4 x 246.5 um die, 46% at floorplan (R03) | met at floorplan |
+| Keep-out, pins, SRAM columns, 16 scan chains | as planned | floorplan check and scan shift pass (R04) | met at placement |
+| SLVT share | at most 35% of cells | 5.6% placed (`make check-vt`) | met at placement |
 | Static IR drop | 2% a rail, 2.5 mW a SRAM | not run | open |
 | Layer RC against extraction | 10% median, 25% for nine in ten | not run | open |
 | Stage setup margins | written, none failing at sign-off | not derived | open |
-| Sign-off | SIGNOFF PASS | bench groups pass; whole run not made | open |
+| Sign-off | SIGNOFF PASS | function groups and early checks pass; whole run not made | open |
 
 ## Closed and open
 
 Closed: the specification and plan, the full-size RTL with its testbench
-(ten runs, passing under the sign-off command's bench group), constraints
-for both modes, synthesis, and the flow through placement with its guards,
-floorplan check and equivalence proof.
+(eleven runs, passing under the sign-off command with full coverage and
+every drawn mutant caught), constraints for both modes, synthesis, and the
+flow through placement with its guards, floorplan and scan checks, reset X
+check, Vt mix and equivalence proof.
 
 Open: clock trees, routing, GDS and a whole sign-off run; the own checks for
-Vt mix, IR drop, layer RC and stage margins; the size, which is far above
-the customer's estimate (see `signoff/pending`). The design is not signed
-off.
+IR drop, layer RC and stage margins; the size, which is far above the
+customer's estimate; the locked planned size of 100,000 cells, which
+misstates the requirements (both in `signoff/pending`). The design is not
+signed off.
 
 ## Using it
 
@@ -60,9 +65,11 @@ command is
 
     make ci
 
-which runs the sign-off command's bench groups, the flow through placement
-with its guards, the floorplan and scan check, the early constraint check on
-the placed DEF and the equivalence proof of the placed netlist. `make place`
+which runs the sign-off command's function groups (design, bench, coverage,
+mutants, goals), the flow through placement with its guards, the floorplan
+and scan checks, the scan shift, reset X and Vt checks with their bad cases,
+the early constraint check on the placed DEF and the equivalence proof of
+the placed netlist. It takes about 20 minutes on 15 cores. `make place`
 builds the layout through placement in `build/`, and `make signoff` runs the
 whole sign-off command.
 
