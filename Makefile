@@ -19,7 +19,7 @@ CONFIG := signoff/$(TOP).toml
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench early equiv ci signoff clean FORCE
+.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench early equiv ci signoff clean FORCE
 
 all: place
 
@@ -37,6 +37,21 @@ $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 
 $(STAMPS)/place.sum: $(PNR)/1_floorplan.odb FORCE
 	@$(SUM) $@ $(PNR)/1_floorplan.odb $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/place.tcl flow/scan_stitch.tcl
+
+$(STAMPS)/cts.sum: $(PNR)/2_place.odb FORCE
+	@$(SUM) $@ $(PNR)/2_place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/cts.tcl
+
+$(STAMPS)/groute.sum: $(PNR)/3_cts.odb FORCE
+	@$(SUM) $@ $(PNR)/3_cts.odb flow/settings.tcl flow/timing.tcl flow/route.tcl
+
+$(STAMPS)/route.sum: $(PNR)/4_groute.odb FORCE
+	@$(SUM) $@ $(PNR)/4_groute.odb flow/settings.tcl flow/timing.tcl flow/route.tcl
+
+$(STAMPS)/final.sum: $(PNR)/5_route.odb FORCE
+	@$(SUM) $@ $(PNR)/5_route.odb flow/settings.tcl flow/timing.tcl flow/finish.tcl
+
+$(STAMPS)/gds.sum: $(PNR)/6_final.odb FORCE
+	@$(SUM) $@ $(PNR)/6_final.def $(SETUP) flow/gds.py
 
 # STAGES
 
@@ -57,6 +72,26 @@ $(PNR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 place: $(PNR)/2_place.odb
 $(PNR)/2_place.odb: $(STAMPS)/place.sum
 	$(PNR_RUN) flow/place.tcl > $(PNR)/2_place.log 2>&1 || (tail -30 $(PNR)/2_place.log; exit 1)
+
+cts: $(PNR)/3_cts.odb
+$(PNR)/3_cts.odb: $(STAMPS)/cts.sum
+	$(PNR_RUN) flow/cts.tcl > $(PNR)/3_cts.log 2>&1 || (tail -30 $(PNR)/3_cts.log; exit 1)
+
+groute: $(PNR)/4_groute.odb
+$(PNR)/4_groute.odb: $(STAMPS)/groute.sum
+	ROUTE_STEP=global $(PNR_RUN) flow/route.tcl > $(PNR)/4_groute.log 2>&1 || (tail -30 $(PNR)/4_groute.log; exit 1)
+
+route: $(PNR)/5_route.odb
+$(PNR)/5_route.odb: $(STAMPS)/route.sum
+	ROUTE_STEP=detailed $(PNR_RUN) flow/route.tcl > $(PNR)/5_route.log 2>&1 || (tail -30 $(PNR)/5_route.log; exit 1)
+
+final: $(PNR)/6_final.odb
+$(PNR)/6_final.odb: $(STAMPS)/final.sum
+	$(PNR_RUN) flow/finish.tcl > $(PNR)/6_final.log 2>&1 || (tail -30 $(PNR)/6_final.log; exit 1)
+
+gds: $(PNR)/6_final.gds
+$(PNR)/6_final.gds: $(STAMPS)/gds.sum
+	klayout -zz -r flow/gds.py -rd setup=$(SETUP) -rd layout=$(PNR)/6_final.def -rd output=$@ > $(PNR)/6_final_gds.log 2>&1 || (tail -30 $(PNR)/6_final_gds.log; exit 1)
 
 # CHECKS
 
@@ -87,7 +122,7 @@ early: $(PNR)/2_place.odb
 equiv: $(PNR)/2_place.odb
 	$(EQUIV_PLACED)
 
-signoff:
+signoff: $(PNR)/6_final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
 clean:

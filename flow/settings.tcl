@@ -77,3 +77,28 @@ set check_utilization_below 2.0       ;# points under the target that the placed
 set check_utilization_above 8.0       ;# points over it, for repair, port and scan-enable buffers
 set check_aspect_tolerance 0.05
 set check_centre_tolerance 0.125      ;# share of the width that clk and rst_n may stray from the middle
+
+# TIMING
+set timing_modes [list func $sdc_file shift $shift_sdc_file]
+
+# CLOCK TREE
+set clock_wire_layer M5               ;# clock wires are estimated on it until routed
+set clock_max_skew 30.0               ;# ps, the tree's own and a reserve for routing
+set clock_max_sink_slew 60.0          ;# ps, the sign-off limit on clock pins at the typical corner
+set hold_margin 5.0                   ;# ps at every scene, for extraction against the estimate
+set setup_margin 0.0
+
+# GLOBAL ROUTE
+set clock_route_layers M4-M7          ;# clock nets above the leaves
+# A quarter of every layer is kept back for the detailed router. With that
+# share the placed block used 18% of its tracks and 26% at most (M4), and
+# seven gcell edges ended one track over with free tracks left, so no layer
+# gets more.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_entry_setup_slack -9.0      ;# ps, about 1% of the period, the worst setup slack routed in detail
+set route_entry_hold_slack 0.0        ;# ps, and the worst hold slack
+
+# DETAILED ROUTE
+set route_time_limit 3600             ;# s of wall time, after which the router stops with what it has
+set sram_access_strip_layer M5
+set sram_access_strip {0.012 0.112}   ;# um inside the SRAM pin edge, closed while routing

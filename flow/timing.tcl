@@ -1,0 +1,169 @@
+# LIBRARIES
+# The slow Liberty is read first, so pins and functions come from it. Each
+# scene then takes its delays from the corner that it names. The SRAM has a
+# typical view alone, which serves both corners under the SDC's derates.
+proc read_corner_libraries {} {
+    global slow_liberty fast_liberty sram_liberty
+    foreach liberty [concat $slow_liberty [list $sram_liberty] $fast_liberty] {
+        read_liberty $liberty
+    }
+}
+
+# MODES AND SCENES
+# Both modes are timed at both corners, so that hold repair also sees the
+# scan shift paths at the fast corner. The scenes are made before the
+# constraints are read, because at_mean_arrival measures the tree in each.
+proc define_timing_scenes {} {
+    global slow_liberty fast_liberty sram_liberty timing_modes
+    set corners [dict create \
+        slow [concat $slow_liberty [list $sram_liberty]] \
+        fast [concat $fast_liberty [list $sram_liberty]]]
+    foreach {mode file} $timing_modes {
+        set_mode $mode
+    }
+    foreach {mode file} $timing_modes {
+        dict for {corner libraries} $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        }
+    }
+
+    # The fast RVT Liberty has a plain XOR and XNOR arc that the slow one
+    # lacks, and the timer warns of it (STA-1122) at its first update. That
+    # update is made here, so that the constraint guards see none of it.
+    sta::worst_slack_cmd max
+}
+
+# A command that names no scene warns once a mode has several, so each mode
+# is read and checked with its slow scene named.
+proc read_mode_constraints {} {
+    global timing_modes
+    foreach {mode file} $timing_modes {
+        set_scene ${mode}_slow
+        read_constraints $file
+        check_endpoints
+    }
+    set_scene [lindex $timing_modes 0]_slow
+}
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules. Each scene reads the file on its
+# own, since a single read left the fast scene's hold 6 ps off sign-off's.
+proc read_scene_parasitics {spef} {
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $spef
+    }
+}
+
+# DESIGN RULE MARKERS
+# Markers that touch a signal net, as sign-off counts them. The others lie
+# between supply wires, cells and blockages, such as the rail that ends on
+# the corner of the keep-out's routing obstruction, and sign-off leaves
+# those to the decks.
+proc signal_marker_count {report} {
+    set supplies {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            lappend supplies [$net getName]
+        }
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set count 0
+    foreach sources [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            if {$name ni $supplies} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+# SLACK BY SCENE
+# Times are in ps. Hold is the worst early slack, TNS sums the failing ends.
+proc report_scene_slack {stage file} {
+    set lines [list [format "%-12s %10s %10s %10s %10s" scene "WNS" "TNS" "hold WNS" "hold TNS"]]
+    foreach scene [sta::scenes] {
+        set values {}
+        foreach side {max min} {
+            set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend values [format %.1f $worst] [format %.1f $total]
+        }
+        lappend lines [format "%-12s %10s %10s %10s %10s" [$scene name] {*}$values]
+    }
+    set text [join $lines \n]
+    puts "$stage slack (ps)\n$text"
+    set channel [open $file w]
+    puts $channel $text
+    close $channel
+}
+
+# LIMITS
+# Counts of pins over Liberty's or the SDC's slew, load and fanout limits.
+proc report_limit_violations {stage} {
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    set fanouts [sta::max_fanout_violation_count]
+    puts "$stage limits: $slews slew, $loads capacitance and $fanouts fanout violations"
+}
+
+# SCAN ENABLE TREE
+# The buffers of the tree, found from the port down.
+proc scan_enable_buffers {} {
+    set buffers {}
+    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $buffers
+}
+
+proc check_scan_enable_tree {} {
+    global scan_enable_fanout
+    set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+    set roots 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            error "scan enable tree: scan_en drives [[$iterm getInst] getName] directly"
+        }
+        incr roots
+    }
+    if {$roots == 0 || $roots > $scan_enable_fanout} {
+        error "scan enable tree: scan_en drives $roots buffers"
+    }
+    puts "scan enable tree: scan_en drives $roots of [llength [scan_enable_buffers]] buffers"
+}
+
+# THRESHOLD VOLTAGES
+proc report_vt_mix {stage} {
+    set counts [dict create L 0 R 0 SL 0]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+            dict incr counts $flavour
+            incr total
+        }
+    }
+    set shares {}
+    dict for {flavour count} $counts {
+        lappend shares [format "%s %.1f%%" [dict get {L LVT R RVT SL SLVT} $flavour] [expr {100.0 * $count / $total}]]
+    }
+    puts "$stage threshold voltages: $total cells, [join $shares {, }]"
+}
