@@ -59,3 +59,13 @@ give.
      - \-
      - \-
      - bench, coverage and mutants under the sign-off command
+   * - R05
+     - see record
+     - GDS
+     - +19.1
+     - 0
+     - +7.0 (FF)
+     - 6 gcells
+     - 1
+     - 18,765
+     - first clock tree, route and GDS

@@ -19,9 +19,10 @@ cluster at the centre, egress at the east and the keep-out at the south-east.
 ## Targets and results
 
 Bench figures are from the sign-off command's bench groups on commit
-f4a6d85 (run R04). Layout figures are from commit 1ef19ca's RTL and the
-flow through placement (runs R01 and R03). The layout has reached placement
-in the committed flow, so every routed and sign-off figure is still open.
+f4a6d85 (run R04). Placement figures are from commit 1ef19ca's RTL (runs R01
+and R03), and routed figures from the first run to GDS on the same RTL (run
+R05), as the layout stages report them. No sign-off run of the layout has
+finished yet, so every sign-off figure of the layout is still open.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -30,9 +31,9 @@ in the committed flow, so every routed and sign-off figure is still open.
 | Report to last grant of a throttled partition | at most 8 cycles | 3 (R04) | met |
 | Coverage of lines and branches | 90% | 100% and 100% (R04) | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (R04) | met |
-| Core clock at SS, 0.63 V, 100 C | 909 ps | WNS -5.8 ps placed, ideal clocks (R03) | open (no tree or routing yet) |
-| Management clock, port budget | 5 ns, 2.5 ns | not timed beyond placement | open |
-| Hold at SS and FF | 10 ps uncertainty | +17.6 ps at SS placed (R03); FF not run | open |
+| Core clock at SS, 0.63 V, 100 C | 909 ps | +19.1 ps routed, stage timing (R05) | open until sign-off |
+| Management clock, port budget | 5 ns, 2.5 ns | no failing path routed (R05) | open until sign-off |
+| Hold at SS and FF | 10 ps uncertainty | +21.7 ps at SS, +7.0 ps at FF routed (R05) | open until sign-off |
 | Cells | about 50,000 (45,000 to 55,000) | 82,302 synthesized (R03) | missed, see R01 |
 | Outline | 1.5 times taller than wide, 46% utilization | 164.4 x 246.5 um die, 46% at floorplan (R03) | met at floorplan |
 | Keep-out, pins, SRAM columns, 16 scan chains | as planned | floorplan check and scan shift pass (R04) | met at placement |
@@ -40,6 +41,7 @@ in the committed flow, so every routed and sign-off figure is still open.
 | Static IR drop | 2% a rail, 2.5 mW a SRAM | not run | open |
 | Layer RC against extraction | 10% median, 25% for nine in ten | not run | open |
 | Stage setup margins | written, none failing at sign-off | not derived | open |
+| Router DRC | none | 1 marker at the keep-out corner (R05) | open |
 | Sign-off | SIGNOFF PASS | function groups and early checks pass; whole run not made | open |
 
 ## Closed and open
@@ -50,8 +52,9 @@ every drawn mutant caught), constraints for both modes, synthesis, and the
 flow through placement with its guards, floorplan and scan checks, reset X
 check, Vt mix and equivalence proof.
 
-Open: clock trees, routing, GDS and a whole sign-off run; the own checks for
-IR drop, layer RC and stage margins; the size, which is far above the
+Open: a whole sign-off run of the routed layout (the stages run to GDS,
+run R05, and the router leaves one DRC marker); the own checks for IR drop,
+layer RC and stage margins; RTL freeze; the size, which is far above the
 customer's estimate; the locked planned size of 100,000 cells, which
 misstates the requirements (both in `signoff/pending`). The design is not
 signed off.
@@ -70,8 +73,9 @@ mutants, goals), the flow through placement with its guards, the floorplan
 and scan checks, the scan shift, reset X and Vt checks with their bad cases,
 the early constraint check on the placed DEF and the equivalence proof of
 the placed netlist. It takes about 20 minutes on 15 cores. `make place`
-builds the layout through placement in `build/`, and `make signoff` runs the
-whole sign-off command.
+builds the layout through placement in `build/`, `make gds` carries it
+through the clock tree, routing and fill to GDS (about 12 minutes on 6
+threads), and `make signoff` runs the whole sign-off command on it.
 
 | Folder | Contents |
 |---|---|
