@@ -9,9 +9,12 @@ tree was built, setup and hold repair at the slow and fast corners, global
 route with a quarter of each layer kept back, repair at global route,
 detailed route on M1 to M7, fill and the GDS merge. Timing is the stages'
 own, with estimated and then extracted parasitics, in both modes at both
-corners. The sign-off command's layout groups were started on this layout
-and had not finished when this record was written, so no sign-off figure
-stands here.
+corners. The sign-off command then judged this layout with ``--only
+slack,electrical,clocks,routing,placement,macros,grid``: all seven groups
+passed (SIGNOFF PARTIAL, since the other groups were not run). It gave
+setup +23.2 ps at SS and hold +7.1 ps at FF, clock skew 35.9 ps, clock slew
+26.9 ps at TT, port skew 19.1 ps and no router violation. The clocks group
+alone took 2.6 hours, so it cannot join CI.
 
 .. list-table:: Slack by stage (ps)
    :header-rows: 1
@@ -62,7 +65,7 @@ violation. The final DRC report of the router holds one marker, an M2
 end-of-line keep-out of the VSS rail at the north-west corner of the
 keep-out (84.33, 50.76 um), which is left for the next run.
 
-Not checked here: the sign-off command's timing, layout and deck groups,
-IR drop, and the clock skew at the port registers. The stages' own skew
+Not checked here: drc and lvs, power and IR drop, equivalence of the final
+netlist and the scan shift on the routed netlist. The stages' own skew
 report names the monitor's snapshot clock gate, whose clock pin is reached
 about 130 ps before the registers around it, as the widest pair.

@@ -22,7 +22,7 @@ Bench figures are from the sign-off command's bench groups on commit
 f4a6d85 (run R04). Placement figures are from commit 1ef19ca's RTL (runs R01
 and R03), and routed figures from the first run to GDS on the same RTL (run
 R05), as the layout stages report them. No sign-off run of the layout has
-finished yet, so every sign-off figure of the layout is still open.
+made yet; the slack, clocks, electrical, routing, placement, macros and grid groups pass on the routed layout (R05).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -31,9 +31,9 @@ finished yet, so every sign-off figure of the layout is still open.
 | Report to last grant of a throttled partition | at most 8 cycles | 3 (R04) | met |
 | Coverage of lines and branches | 90% | 100% and 100% (R04) | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (R04) | met |
-| Core clock at SS, 0.63 V, 100 C | 909 ps | +19.1 ps routed, stage timing (R05) | open until sign-off |
+| Core clock at SS, 0.63 V, 100 C | 909 ps | +23.2 ps, sign-off slack group on the routed layout (R05) | met in the layout groups; whole run open |
 | Management clock, port budget | 5 ns, 2.5 ns | no failing path routed (R05) | open until sign-off |
-| Hold at SS and FF | 10 ps uncertainty | +21.7 ps at SS, +7.0 ps at FF routed (R05) | open until sign-off |
+| Hold at SS and FF | 10 ps uncertainty | +21.9 ps at SS, +7.1 ps at FF, sign-off slack group (R05) | met in the layout groups; whole run open |
 | Cells | about 50,000 (45,000 to 55,000) | 82,302 synthesized (R03) | missed, see R01 |
 | Outline | 1.5 times taller than wide, 46% utilization | 164.4 x 246.5 um die, 46% at floorplan (R03) | met at floorplan |
 | Keep-out, pins, SRAM columns, 16 scan chains | as planned | floorplan check and scan shift pass (R04) | met at placement |
