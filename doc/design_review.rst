@@ -7,6 +7,10 @@ were recomputed, and only faults with a failing case were kept. Every fix
 below is in the plan, and each finding is covered by the testbench run or
 flow run named in the last column.
 
+A second review of the plan, made by reading it against the requirements
+once the RTL stood, found R15 to R19. R19 was already handled by the
+specification and is kept with the run that now shows it.
+
 Severity is high where a target or a function failed, medium where the
 design worked only with a fix that the plan did not state, and low where a
 figure or rule was wrong but no target failed.
@@ -161,6 +165,63 @@ figure or rule was wrong but no target failed.
      - The release, computed from egress registers only, counts as a free
        entry in its own cycle, so the loop is four cycles.
      - workload run (``requests_per_cycle`` of 8.0).
+   * - R15
+     - Only partition 0 sends on a port. The seven idle best-effort
+       channels hold 14 credits each, 98 in all. A raise of
+       ``reserved_hp`` to 64 lowers the class bound to 64, which the idle
+       credits alone exceed, and no credit is taken back, so partition 0
+       never gets another credit.
+     - high
+     - A best-effort window of 8 and 8 slots of its own for each channel.
+       Beyond 8 a channel draws on a shared part, checked with every
+       channel counted as at least 8. ``reserved_hp`` is limited to 16 to
+       48 and ``be_quota`` to 8 to 128.
+     - starvation run: partition 0 streams alone through a raise of
+       ``reserved_hp`` and a ``be_quota`` of 16, and the idle channels hold
+       exactly 8. Pin assertion on every channel's window.
+   * - R16
+     - Ports 0 and 2 offer best-effort requests to slice 0 in every cycle
+       and port 1 only in even cycles. A pointer that moves past the
+       winner is always past port 1 when it offers, so port 1 is never
+       granted.
+     - high
+     - Least-recently-granted order at each slice and class, and among the
+       best-effort heads of each port, so that an absent requester keeps
+       its place.
+     - starvation run: the alternating pattern, with port 1 granted within
+       8 of its offers. latency run: the order of grants.
+   * - R17
+     - The start of ingress credits after a reset was open. A sender that
+       starts with 16 credits a channel holds 144 for 128 slots, and
+       pulses sent while the sender is still in reset are lost but stay
+       counted as outstanding.
+     - medium
+     - Every sender starts with no credit and counts pulses from cycle 4.
+       The block pulses no ingress credit before cycle 4 and gives its
+       first credits in cycle 4.
+     - core_reset run: a request on its first credit in cycle 5 on every
+       port, slice credit and report in cycle 4. Pin assertion: no credit
+       before cycle 4.
+   * - R18
+     - A partition's requests for slice 0 are queued when its slice mask
+       moves to slices 4 to 7 with all 16 ways. They keep slice 0 but
+       leave with the new way mask, so they allocate in ways that belong
+       to another partition at that slice.
+     - high
+     - A partition's ``slice_mask`` changes only while none of its
+       requests is in the block. A way mask alone may change at any time.
+     - config run: drain, move and resume of a partition's slice mask, and
+       both random runs. Bench assertion: every flit's slice lies in its
+       partition's slice mask.
+   * - R19
+     - A bound of occupied slots plus outstanding credits against free
+       slots counts each held request twice, and stops high-priority
+       credits while best-effort requests wait behind a throttle.
+     - medium
+     - None needed. The bounds count use (held plus outstanding) against
+       128, the class share and ``be_quota``.
+     - bounds run: seven throttled partitions at the class bound while the
+       high-priority channel keeps its 16 credits and its rate.
 
 The following were recomputed and found sound:
 

@@ -178,7 +178,9 @@ class changes only while none of its requests is in the block. The block
 keeps no class of its own, so the channel is the only source of a
 request's class.
 
-The credit manager of each port holds four bounds at all times:
+The credit manager of each port never gives a credit that would break one
+of these bounds. A channel's use is its requests held plus its credits
+outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -188,30 +190,42 @@ The credit manager of each port holds four bounds at all times:
    * - credits outstanding on the high-priority channel
      - at most 16
    * - credits outstanding on one best-effort channel
-     - at most (128 - ``reserved_hp``) / 8, rounded down (14 after reset)
-   * - requests held by the port plus credits outstanding on all channels
+     - at most 8
+   * - use of all channels together
      - at most 128
-   * - best-effort requests held plus best-effort credits outstanding
+   * - use of the best-effort channels, each counted as at least 8
      - at most 128 - ``reserved_hp``
-   * - partition q's best-effort requests held plus its credits outstanding
+   * - use of partition q's best-effort channel
      - at most ``be_quota``
 
 A request is held from the cycle after it is sampled at the port until its
 slot is freed, one cycle after its grant. A configuration packet spends its
-credit and is never held. In each cycle a port gives at most one
-high-priority credit and at most one best-effort credit. The best-effort
-credit goes to the next partition, in round-robin order from the one after
-the last served, whose channel and bounds allow it. The high-priority credit
-is checked first, so that a best-effort credit never takes the last slot
-from it.
+credit and is never held. Occupied slots and outstanding credits are each
+counted once, so no bound counts a held request against free slots.
 
-``reserved_hp`` is at least 16, so the high-priority channel always keeps
-its full window of 16. A best-effort window is an eighth of the class share,
-so best-effort channels that a sender leaves idle hold at most seven eighths
-of it, and a partition that streams alone on a port keeps a window of 14
-after reset. When ``reserved_hp`` is raised while best-effort
-credits are outstanding, the best-effort bound is restored as those credits
-are spent, and no credit is taken back.
+Each best-effort channel has 8 slots of its own. A credit that keeps the
+channel's use at 8 or less needs only the window, the total and
+``be_quota``, so a channel always gets its first 8 whatever the other
+channels hold. Beyond 8 a channel draws on the shared part of the class,
+128 - ``reserved_hp`` - 64 slots, which is 48 after reset and at least 16.
+Credits held by idle channels therefore never exceed their own 64 slots,
+and no credit is ever taken back.
+
+In each cycle a port gives at most one high-priority credit and at most one
+best-effort credit, and it gives each whenever a channel's bounds allow
+one. The best-effort credit goes to the next partition, in round-robin
+order from the one after the last served, whose channel and bounds allow
+it. After a reset the order starts at partition 0, so every port gives a
+high-priority credit and partition 0's best-effort credit in cycle 4. The
+high-priority credit is checked first, so that a best-effort credit never
+takes the last slot from it.
+
+``reserved_hp`` lies between 16 and 48, so the high-priority channel always
+keeps its full window of 16 and the shared part never falls below 16.
+``be_quota`` is at least 8, so it never cuts into a channel's own slots.
+When ``reserved_hp`` is raised while best-effort requests or credits use
+the shared part, the class can stand above its new bound. No credit past a
+channel's own 8 slots is then given until those requests drain below it.
 
 Request path
 ------------
@@ -231,12 +245,18 @@ Each cycle, each port offers the allocator one request at the head of a
 list. A head is eligible when the egress buffer of its slice has a free
 entry, and a best-effort head also needs a token when its partition is
 throttled. The port offers its high-priority head when that is eligible,
-and otherwise the first eligible best-effort head in round-robin order over
-the partitions, starting after the partition that it was last granted.
-Each slice then grants one of the ports that offer to it: high-priority
-offers first, and round-robin within a class, from the port after the one
-last granted in that class at that slice. A port that offers and is not
+and otherwise the eligible best-effort head whose partition the port
+granted least recently. Only grants of best-effort heads change that
+order. Each slice then grants one of the ports that offer
+to it: high-priority offers first, and within a class the port that the
+slice granted least recently in that class. A port that offers and is not
 granted keeps its heads and tries again in the next cycle.
+
+Both choices are round-robin in least-recently-granted order. A requester
+that is absent for a cycle keeps its place, so a port that offers in every
+other cycle is still granted within 8 of its offers at a slice that serves
+only its class. After a reset the order is 0 first and 7 last, both for the
+ports at each slice and for the partitions at each port.
 
 With an empty list, a free egress entry and a slice credit, a request seen
 at its port in cycle 0 is granted in cycle 3 and is on its egress port in
@@ -285,7 +305,11 @@ egress port.
 
 The ``way_mask`` of a flit is the table's value for the request's partition
 when the flit moves into the output register, so a request queued before a
-change of the table leaves with the new mask.
+change of the way mask leaves with the new mask. The slice was chosen at
+lookup, so a change of a partition's ``slice_mask`` is allowed only while
+none of the partition's requests is in the block (see Configuration).
+Otherwise a queued request would reach its old slice with the way mask
+meant for the new ones, and allocate in ways of another partition.
 
 Reports, monitor and throttling
 -------------------------------
@@ -348,11 +372,11 @@ Addresses not listed are ignored.
    * - 0x08
      - ``reserved_hp``
      - 16
-     - bits 7:0; a value below 16 is taken as 16, above 128 as 128
+     - bits 7:0; a value below 16 is taken as 16, above 48 as 48
    * - 0x09
      - ``be_quota``
      - 112
-     - bits 7:0; a value above 128 is taken as 128
+     - bits 7:0; a value below 8 is taken as 8, above 128 as 128
    * - 0x0a
      - ``window_cycles``
      - 10,000
@@ -376,6 +400,17 @@ with the new value. Every other use sees it one cycle later: ports 1 to 7
 for requests on their pins from cycle X + 2 on, the flits on egress pins
 from cycle X + 4 on, and the credit manager, monitor and buckets from cycle
 X + 3 on. A request already past its lookup keeps its slice.
+
+Software changes a partition's ``slice_mask`` only while none of the
+partition's requests is in the block: it stops the partition at the
+sender, waits until the last flit of the partition has left the egress
+pins, writes the entry, and resumes from cycle X + 2 on (X + 1 on port 0).
+A configuration packet is never held, so it does not count as a request in
+the block. High-priority traffic is served first at every slice, so the
+drain of a best-effort partition can take as long as that traffic fills
+its slices.
+A write that leaves the ``slice_mask`` as it is may change the
+``way_mask`` at any time.
 
 Management port
 ---------------
@@ -413,14 +448,19 @@ Resets
 ------
 
 Each reset is synchronized in its own domain and applied synchronously.
-A reset must be held low for at least four cycles of its own clock.
+A reset must be held low for at least four cycles of its own clock. After
+``rst_n`` falls, the block can still pulse credits for up to three cycles
+while its synchronized reset takes hold. The first stage and the slices are
+in reset by then and ignore them.
 Counting the cycle that ends with the first rising edge of ``clk`` after
 ``rst_n`` rises as cycle 1, the core's registers take their first step out
 of reset at the end of cycle 3. Link inputs are sampled from that edge on,
 and are ignored at every earlier edge. The first stage and the slices reset
 their link logic with ``rst_n`` and send nothing before cycle 4. A slice
-credit or a report in cycle 4 is taken. The first ingress credits are on
-the pins in cycle 4, so the earliest request is in cycle 5.
+credit or a report in cycle 4 is taken. Every sender starts with no credit
+and counts credit pulses from cycle 4 on. The block pulses no ingress
+credit before cycle 4, and its first ingress credits are on the pins in
+cycle 4, so the earliest request is in cycle 5.
 
 A reset of the core alone empties every queue, clears all credits, counters,
 snapshots, throttles and buckets, and returns every configuration register
@@ -464,6 +504,8 @@ Where requests meet
      - requests on the pins from cycle X + 2 on use the new value
    * - a way-mask change against queued requests
      - flits on the pins from cycle X + 4 on carry the new mask
+   * - a slice-mask change against requests of the partition
+     - not allowed; the partition is drained first
    * - a management read against a window end
      - a read sampled in the last cycle gets the window before
    * - a crossing in the last 8 cycles of a window

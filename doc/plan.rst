@@ -182,8 +182,8 @@ Credits
 
 Each ingress link has nine credit channels, one high-priority and one
 best-effort channel per partition. The credit manager of each port holds the
-four bounds of the interface specification, section "Ingress link". The
-window of 16 credits on each channel comes from the credit round trip.
+bounds of the interface specification, section "Ingress link". The
+windows of 16 and 8 credits come from the credit round trip.
 
 .. list-table:: Credit round trip
    :header-rows: 1
@@ -222,34 +222,72 @@ loading the request. We take 16 for the high-priority channel because it
 covers any reasonable sender pipeline, and its count (0 to 16) still fits a
 5-bit counter.
 
-A best-effort channel gets an eighth of the class share, (128 -
-``reserved_hp``) / 8 rounded down, which is 14 after reset. A flat window of
-16 would let seven idle partitions hold 7 x 16 = 112 credits, the whole
-class share at reset, and a partition that streams alone on the port would
-then get no credit at all. With windows of 14 the idle channels hold at most
-98, and the streaming partition keeps 14, which covers its 6 cycles from
-credit to freed slot. A larger ``reserved_hp`` shrinks the windows with the
-share, down to none at 128.
+A best-effort channel has a window of 8, which keeps the full rate for a
+sender that needs up to 4 cycles from capturing a credit to loading the
+request. Each best-effort channel also owns 8 slots. Credits can't be taken
+back, and a channel that its partition leaves idle keeps up to 8 of them
+for as long as it stays idle. If the windows and the class bound shared the
+same slots, idle channels could hold the whole class: with windows of 14
+after reset, seven idle channels hold 98 credits, and a raise of
+``reserved_hp`` to 64 would leave a bound of 64 that they alone exceed, so
+the one active partition would never get a credit again. With 8 own slots a
+channel, idle channels hold at most 64, and every channel can always reach
+8.
 
-``reserved_hp`` is at least 16 and resets to 16, so the high-priority channel
-always keeps a full window, even with the best-effort lists at their bound.
-``be_quota`` resets to 112, which is 128 less the reset value of
-``reserved_hp``, so one best-effort partition alone can use all best-effort
-space. A raise of ``reserved_hp`` takes effect as granted best-effort credits
-are spent, and no credit is ever taken back.
+The shared part is 128 - ``reserved_hp`` - 64 slots. The credit manager
+checks it against the best-effort use with each channel counted as at
+least 8, which it adds up from the eight partition counts every cycle. That
+sum lies off the allocator loop and has the whole cycle.
+
+.. list-table:: Slot budget of one port
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - After reset
+     - Limits
+   * - high-priority reserve, ``reserved_hp``
+     - 16
+     - 16 to 48
+   * - best-effort own slots, 8 a channel
+     - 64
+     - 64
+   * - best-effort shared part
+     - 48
+     - 16 to 48
+   * - total
+     - 128
+     - 128
+
+``reserved_hp`` is at least 16 and resets to 16, so the high-priority
+channel always keeps a full window, even with the best-effort lists at
+their bound. It is at most 48, so the own slots and a shared part of 16
+always fit. ``be_quota`` is at least 8, so it never takes a channel's own
+slots, and resets to 112, where it does not bind. A raise of
+``reserved_hp`` takes effect as the best-effort requests in the shared part
+drain, and no credit is ever taken back.
 
 Allocator and the one-cycle loop
 --------------------------------
 
 Each port offers one head a cycle. It offers its high-priority head when
-that is eligible, and otherwise one eligible best-effort head in round-robin
-order over the partitions. A head is eligible when its egress buffer has a
-free entry, and a best-effort head of a throttled partition also needs a
+that is eligible, and otherwise the eligible best-effort head of the
+partition that it granted least recently. A head is eligible when its
+egress buffer has a free entry, and a best-effort head of a throttled partition also needs a
 token. Each slice then grants one of the ports that offer to it, high
-priority first and round-robin within a class, with one pointer for each
-class and slice. A port that is not granted keeps its heads and offers again
+priority first and, within a class, the port granted least recently at
+that slice. A port that is not granted keeps its heads and offers again
 in the next cycle. When every port targets a distinct slice every offer is
 granted, which gives eight requests a cycle.
+
+Both choices keep an order of grants (a matrix of 28 bits for eight
+requesters) instead of a pointer. A pointer that moves to the one after the
+winner can pass over a requester for ever: with ports 0 and 2 offering to a
+slice in every cycle and port 1 only in even cycles, the pointer has already
+passed port 1 in every cycle in which it offers. In the order of grants a
+requester that is absent for a cycle keeps its place. The matrix arbiter
+has no search with a wrap, and its place in the loop is timed in the first
+placement after the change.
 
 The loop from the head tags through eligibility, port choice, slice
 arbitration and grant to the head update closes in one cycle. The next link
