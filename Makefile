@@ -15,11 +15,13 @@ SDC_SHIFT := constraints/shift.sdc
 STAMPS := $(BUILD)/stamps
 SUM := scripts/content_sum.sh
 CONFIG := signoff/$(TOP).toml
+RC_TABLE := flow/layer_rc.tcl
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench early equiv ci signoff clean FORCE
+.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean FORCE
 
 all: place
 
@@ -27,28 +29,28 @@ all: place
 # Each stage depends on the content of its inputs through a stamp file.
 
 $(STAMPS)/setup.sum: FORCE
-	@$(SUM) $@ flow/technology.tcl
+	@$(SUM) $@ flow/technology.tcl $(RC_TABLE)
 
 $(STAMPS)/synth.sum: $(SETUP) FORCE
-	@$(SUM) $@ $(RTL) $(SDC_FUNC) $(SETUP) tools/synth.tcl
+	@$(SUM) $@ $(RTL) $(SDC_FUNC) $(SETUP) $(RC_TABLE) tools/synth.tcl
 
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	@$(SUM) $@ $(NETLIST) $(SETUP) $(SDC_FUNC) flow/settings.tcl flow/guards.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(STAMPS)/place.sum: $(PNR)/1_floorplan.odb FORCE
-	@$(SUM) $@ $(PNR)/1_floorplan.odb $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/place.tcl flow/scan_stitch.tcl
+	@$(SUM) $@ $(PNR)/1_floorplan.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/cts.sum: $(PNR)/2_place.odb FORCE
-	@$(SUM) $@ $(PNR)/2_place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/cts.tcl
+	@$(SUM) $@ $(PNR)/2_place.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/cts.tcl
 
 $(STAMPS)/groute.sum: $(PNR)/3_cts.odb FORCE
-	@$(SUM) $@ $(PNR)/3_cts.odb flow/settings.tcl flow/timing.tcl flow/route.tcl
+	@$(SUM) $@ $(PNR)/3_cts.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/route.tcl
 
 $(STAMPS)/route.sum: $(PNR)/4_groute.odb FORCE
-	@$(SUM) $@ $(PNR)/4_groute.odb flow/settings.tcl flow/timing.tcl flow/route.tcl
+	@$(SUM) $@ $(PNR)/4_groute.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/route.tcl
 
 $(STAMPS)/final.sum: $(PNR)/5_route.odb FORCE
-	@$(SUM) $@ $(PNR)/5_route.odb flow/settings.tcl flow/timing.tcl flow/finish.tcl
+	@$(SUM) $@ $(PNR)/5_route.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/finish.tcl
 
 $(STAMPS)/gds.sum: $(PNR)/6_final.odb FORCE
 	@$(SUM) $@ $(PNR)/6_final.def $(SETUP) flow/gds.py
@@ -113,6 +115,18 @@ check-vt: $(PNR)/2_place.odb
 check-cases: $(PNR)/2_place.odb
 	PNR_RUN="$(PNR_RUN)" SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" tests/check_cases.sh
 
+# The layer RC and stage margins are judged against the sign-off command's
+# extraction and timing of the same routed run.
+check-rc: $(PNR)/6_final.odb $(SIGNOFF_OUT)
+	PNR_RUN="$(PNR_RUN)" scripts/check_rc_correlation.py --signoff $(SIGNOFF_OUT)
+
+check-margins: $(PNR)/6_final.odb $(SIGNOFF_OUT)
+	scripts/check_stage_margins.py --signoff $(SIGNOFF_OUT)
+
+# Refits the RC table to a routed run. The flow must then run again on it.
+layer-rc: $(PNR)/6_final.odb $(SIGNOFF_OUT)
+	PNR_RUN="$(PNR_RUN)" scripts/fit_layer_rc.py --reference $(SIGNOFF_OUT)/parasitics/SS.spef
+
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
 
@@ -122,8 +136,37 @@ early: $(PNR)/2_place.odb
 equiv: $(PNR)/2_place.odb
 	$(EQUIV_PLACED)
 
+# SIGN-OFF
+# The sign-off command, then the project's own checks on the routed layout.
 signoff: $(PNR)/6_final.gds
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	BUILD=$(BUILD) CONFIG=$(CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
+
+signoff-command: $(PNR)/6_final.gds
+	signoff run $(CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+
+check-final-floorplan: $(PNR)/6_final.odb
+	$(FLOORPLAN_CHECK) $(PNR)/6_final.def
+
+# The simulations take the routed netlist without taps, fill and decaps.
+FINAL_LOGIC := $(BUILD)/checks/6_final_logic.v
+$(FINAL_LOGIC): $(PNR)/6_final.odb
+	mkdir -p $(BUILD)/checks
+	LAYOUT=$(PNR)/6_final.odb NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(BUILD)/checks/6_final_logic.log 2>&1 || (tail -30 $(BUILD)/checks/6_final_logic.log; exit 1)
+
+check-final-scan: $(FINAL_LOGIC)
+	SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" scripts/check_scan_shift.py --netlist $(FINAL_LOGIC) --work $(BUILD)/checks/scan_final
+
+check-final-xstate: $(FINAL_LOGIC)
+	NETLIST=$(FINAL_LOGIC) SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" scripts/check_xstate.py --work $(BUILD)/checks/xstate_final
+
+check-final-vt: $(PNR)/6_final.odb
+	scripts/check_vt_mix.py $(PNR)/6_final.def
+
+check-clock-arrival: $(PNR)/6_final.odb
+	$(PNR_RUN) scripts/check_clock_arrival.tcl
+
+check-routed-cases: $(PNR)/6_final.odb
+	PNR_RUN="$(PNR_RUN)" SIGNOFF_OUT=$(SIGNOFF_OUT) tests/routed_cases.sh
 
 clean:
 	rm -rf $(BUILD)/setup $(BUILD)/synth $(BUILD)/pnr $(BUILD)/stamps

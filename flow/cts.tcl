@@ -160,6 +160,7 @@ check_scan_enable_tree
 # REPORTS
 estimate_parasitics -placement
 report_scene_slack "clock tree" $report_dir/3_cts_slack.rpt
+write_endpoint_slack cts
 report_limit_violations "clock tree"
 report_vt_mix "clock tree"
 report_clock_skew > $report_dir/3_cts_skew.rpt

@@ -57,6 +57,14 @@ set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_count [expr {int(round(($die_width - 2.0 * $m) / $site_width))}]
 set row_count [expr {int(round(($a * $die_width - 2.0 * $m) / $row_height))}]
+puts [format "outline: %d sites by %d rows solved for %.1f%%" $site_count $row_count $core_utilization]
+
+# From RTL freeze on, the outline is fixed in the settings.
+if {$outline_sites ne ""} {
+    set site_count $outline_sites
+    set row_count $outline_rows
+    puts "outline: fixed at $site_count sites by $row_count rows"
+}
 set core_width [expr {$site_count * $site_width}]
 set core_height [expr {$row_count * $row_height}]
 set die_width [expr {$core_width + 2.0 * $m}]

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $setup_file
 source $flow_dir/guards.tcl
+source $flow_dir/timing.tcl
 set_thread_count $threads
 file mkdir $report_dir
 
@@ -53,6 +54,7 @@ foreach register [all_registers -cells] {
 report_checks -path_delay max -from $loop_registers -to $loop_registers -group_path_count 5 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $report_dir/2_place_allocator_loop.rpt
+write_endpoint_slack place
 
 # SHIFT MODE
 # A new mode drops the functional constraints, so the shift constraints are

@@ -46,6 +46,7 @@ if {$route_step eq "global"} {
     # REPORTS
     estimate_parasitics -global_routing
     report_scene_slack "global route" $report_dir/4_groute_slack.rpt
+    write_endpoint_slack groute
     report_limit_violations "global route"
     report_vt_mix "global route"
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

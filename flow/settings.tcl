@@ -20,6 +20,8 @@ set threads [expr {min([env_or_default THREADS 8], 8)}]
 set core_utilization 46.0             ;# percent of cell and SRAM area over the core less the keep-out
 set die_aspect 1.5                    ;# height over width
 set core_margin 1.08                  ;# 20 sites and 4 rows, so rows and tracks stay in step with the die
+set outline_sites ""                  ;# core width in sites, fixed at RTL freeze; empty solves it from the netlist
+set outline_rows ""                   ;# core height in rows
 set keepout_width_share 0.5           ;# south-east keep-out, share of the die width
 set keepout_height_share 0.2          ;# and of the die height
 set port_count 8
@@ -71,6 +73,8 @@ set place_density 0.80
 set place_seed 1
 set port_buffer BUFx4_ASAP7_75t_L
 set allocator_loop_cells {^(u_allocator|g_port\\?\[[0-9]+\\?\]\.u_queue)\.}
+# Placement ran 194 ps ahead of sign-off on the worst endpoint of the layout the RC table was fitted on, 31 ps on a rerun.
+set margin_place_ps 200.0             ;# ps of setup slack, above which no endpoint may fail sign-off
 
 # CHECKS
 set check_utilization_below 2.0       ;# points under the target that the placed block may show
@@ -87,6 +91,8 @@ set clock_max_skew 30.0               ;# ps, the tree's own and a reserve for ro
 set clock_max_sink_slew 60.0          ;# ps, the sign-off limit on clock pins at the typical corner
 set hold_margin 5.0                   ;# ps at every scene, for extraction against the estimate
 set setup_margin 0.0
+# The estimate after the tree ran 32.5 ps ahead of sign-off on the worst endpoint of that layout, 38.5 ps on a rerun.
+set margin_cts_ps 40.0                ;# ps, and after the tree
 
 # GLOBAL ROUTE
 set clock_route_layers M4-M7          ;# clock nets above the leaves
@@ -97,6 +103,8 @@ set clock_route_layers M4-M7          ;# clock nets above the leaves
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_entry_setup_slack -9.0      ;# ps, about 1% of the period, the worst setup slack routed in detail
 set route_entry_hold_slack 0.0        ;# ps, and the worst hold slack
+# Global route ran 1.4 ps ahead of sign-off on the worst endpoint of that layout, and 3.5 ps behind on a rerun.
+set margin_groute_ps 10.0             ;# ps, and at global route
 
 # DETAILED ROUTE
 set route_time_limit 3600             ;# s of wall time, after which the router stops with what it has

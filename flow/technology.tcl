@@ -139,6 +139,14 @@ set fill_cells [cells_matching {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4
 set clock_buffers [cells_matching {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
 set clock_root_buffer [lindex [cells_matching BUFx12_ASAP7_75t_L] 0]
 
+# LAYER RC
+# The project's table is fitted to the sign-off extraction of a routed run.
+# Its via resistances are the platform's, which the extraction uses too.
+set rc_table [file normalize [file join [file dirname [info script]] layer_rc.tcl]]
+if {![file readable $rc_table]} {
+    fail "no layer RC table at $rc_table"
+}
+
 # TRACKS
 # The kit's track file also covers the bump layer (Pad), which a block does not use.
 set tracks_file $output/tracks.tcl
@@ -171,7 +179,7 @@ write_list $channel cell_lefs $cell_lefs
 write_list $channel cell_gds $cell_gds
 puts $channel [list set sram_lef $sram_lef]
 puts $channel [list set sram_liberty $sram_liberty]
-puts $channel [list set rc_file $platform/setRC.tcl]
+puts $channel [list set rc_file $rc_table]
 puts $channel [list set tracks_file $tracks_file]
 puts $channel ""
 puts $channel "# LIBERTY"

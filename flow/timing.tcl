@@ -167,3 +167,39 @@ proc report_vt_mix {stage} {
     }
     puts "$stage threshold voltages: $total cells, [join $shares {, }]"
 }
+
+# ENDPOINT SLACK
+# Setup slack of every endpoint in the main mode at the slow corner, one line
+# each, which the stage margins are judged from. An endpoint that ends paths
+# of several groups keeps its worst.
+proc write_endpoint_slack {stage} {
+    global report_dir timing_modes
+    set scene [lindex $timing_modes 0]_slow
+    set names [lmap defined [sta::scenes] {$defined name}]
+    if {$scene in $names} {
+        set paths [find_timing_paths -path_delay max -group_path_count 100000000 -scenes $scene]
+    } elseif {[llength $names] == 1} {
+        set paths [find_timing_paths -path_delay max -group_path_count 100000000]
+    } else {
+        error "endpoint slack: no scene $scene among [join $names {, }]"
+    }
+    set slacks [dict create]
+    foreach path $paths {
+        set pin [get_full_name [$path pin]]
+        set slack [sta::time_sta_ui [$path slack]]
+        if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+            dict set slacks $pin $slack
+        }
+    }
+    if {![dict size $slacks]} {
+        error "endpoint slack: no timed endpoint at $stage"
+    }
+    set file $report_dir/endpoint_slack_$stage.tsv
+    set channel [open $file w]
+    puts $channel "endpoint\tslack_ps"
+    foreach {pin slack} [lsort -stride 2 -index 1 -real $slacks] {
+        puts $channel [format "%s\t%.2f" $pin $slack]
+    }
+    close $channel
+    puts "endpoint slack: [dict size $slacks] endpoints at $stage in $file"
+}

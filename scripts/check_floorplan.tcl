@@ -414,10 +414,10 @@ report macros [expr {[llength $macro_faults] == 0}] \
     "[dict size $macros] SRAMs, even ports west facing west, odd ports east facing east [lrange $macro_faults 0 3]"
 
 # SCAN CHAINS
-# Chains are traced from scan_in to scan_out through buffers, so the check
-# also holds after hold repair has padded the shift paths.
+# Chains are traced from scan_in to scan_out through buffers and inverters,
+# so the check also holds after repair has padded or split the shift paths.
 proc is_buffer {inst} {
-    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
 proc is_scan_flop {inst} {

@@ -2,10 +2,14 @@ include = "signoff/fibrolite_xbar.limits.toml"
 design = "design.json"
 patience = 3
 
+# A layout built elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/fibrolite_xbar.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+synth = "$build/synth/fibrolite_xbar.v"
+def = "$build/pnr/6_final.def"
+gds = "$build/pnr/6_final.gds"
 
 # MODES
 [[mode]]
@@ -54,12 +58,6 @@ scheme = "reset"
 from = ["rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "each raw reset enters only its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "mgmt_rst_n"]
-modes = ["shift"]
-reason = "in shift every flip-flop loads its scan input, and the raw resets reach the reset synchronizers only as data"
 
 [[crossing]]
 scheme = "synchroniser"
