@@ -225,7 +225,8 @@ keeps its full window of 16 and the shared part never falls below 16.
 ``be_quota`` is at least 8, so it never cuts into a channel's own slots.
 When ``reserved_hp`` is raised while best-effort requests or credits use
 the shared part, the class can stand above its new bound. No credit past a
-channel's own 8 slots is then given until those requests drain below it.
+channel's own 8 slots is then given until those requests and credits have
+drained below it.
 
 Request path
 ------------

@@ -237,7 +237,11 @@ channel, idle channels hold at most 64, and every channel can always reach
 The shared part is 128 - ``reserved_hp`` - 64 slots. The credit manager
 checks it against the best-effort use with each channel counted as at
 least 8, which it adds up from the eight partition counts every cycle. That
-sum lies off the allocator loop and has the whole cycle.
+sum lies off the allocator loop but takes most of the cycle, so the credit
+choice is made twice, over every channel and over the channels below 8, and
+the sum only selects one of the two. With the class bound a channel's use
+never passes 56 (24 with ``reserved_hp`` at 48), so a ``be_quota`` above 56
+does not bind.
 
 .. list-table:: Slot budget of one port
    :header-rows: 1
