@@ -64,7 +64,8 @@
       "+test=mgmt_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=starvation"
     ]
   },
   "spec": "doc/interface.rst",
