@@ -573,11 +573,22 @@ SRAMs at 46%:
 * core, with the keep-out a tenth of it: 30,400 / 0.9 = 33,800 um\ :sup:`2`
 * width W from 1.5 W\ :sup:`2` = 33,800: W = 150 um, height 225 um
 
-The floorplan script solves the same equation from the synthesized area, and
-the outline is fixed at RTL freeze.
+The floorplan script solves the same equation from the synthesized area.
+At RTL freeze the outline was solved from the freeze synthesis and fixed in
+the settings as 3,138 sites by 945 rows:
+
+* cells and SRAMs after the scan swap: 17,936 um\ :sup:`2` (87,720 cells
+  from synthesis and eight SRAMs)
+* core less keep-out at 46%: 17,936 / 0.46 = 38,990 um\ :sup:`2`
+* core 169.45 x 255.15 um (43,236 um\ :sup:`2`), keep-out inside the core
+  84.73 x 50.49 um (4,278 um\ :sup:`2`), which leaves 38,958 um\ :sup:`2`,
+  46.0%
+* die with the 1.08 um margin: 171.61 x 257.31 um, 44,158 um\ :sup:`2`,
+  1.50 times taller than wide
 
 The keep-out is the south-east rectangle, half the width by a fifth of the
-height (75 x 45 um, 3,375 um\ :sup:`2`). It holds no cells and no routing
+height. Its edges snap outward to the site and row grid, which gives 85.81 x
+51.57 um of the frozen die (4,425 um\ :sup:`2`, 10.0%). It holds no cells and no routing
 below M6, and its part of the east edge has no pins. It is kept for the
 chip's thermal sensor and process monitor.
 
@@ -641,7 +652,7 @@ the report pins and the management pins.
      port 5 |    |  |S5|                                   | slice 7
             |    |  |  |           +-----------------------+
      port 6 |    |S6|  |           |                       |
-            |    |  |S7|           |  keep-out 75 x 45 um  |
+            |    |  |S7|           |  keep-out 86 x 52 um  |
      port 7 |    |  |  |           |                       |
             +----------------------------------------------+
 

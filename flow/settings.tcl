@@ -20,8 +20,8 @@ set threads [expr {min([env_or_default THREADS 8], 8)}]
 set core_utilization 46.0             ;# percent of cell and SRAM area over the core less the keep-out
 set die_aspect 1.5                    ;# height over width
 set core_margin 1.08                  ;# 20 sites and 4 rows, so rows and tracks stay in step with the die
-set outline_sites ""                  ;# core width in sites, fixed at RTL freeze; empty solves it from the netlist
-set outline_rows ""                   ;# core height in rows
+set outline_sites 3138                ;# core width in sites, fixed at RTL freeze; empty solves it from the netlist
+set outline_rows 945                  ;# core height in rows
 set keepout_width_share 0.5           ;# south-east keep-out, share of the die width
 set keepout_height_share 0.2          ;# and of the die height
 set port_count 8
