@@ -149,7 +149,7 @@ Floorplan
 The LEF gives the layer and position of every pin.
 
 The south-east corner of the block, half its width by a fifth of its height
-(75 x 45 um in the planned outline), is kept for the chip's thermal sensor
+(85.81 x 51.57 um of the frozen outline), is kept for the chip's thermal sensor
 and process monitor. The block places no cell there, routes nothing on M1 to
 M5 and has no pins on that part of the east edge. The block's M6 and M7
 signals and its M8 and M9 grid may cross it. The LEF leaves M1 to M5 open
@@ -191,7 +191,11 @@ the shift mode it is high and both clocks run at 10 ns.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout and the installed kit.
+The views below are the hand-off set. ``make gds`` builds the GDS, the
+routed netlist and the SPEF (``build/pnr/6_final.gds``, ``6_final.v``,
+``6_final.spef``) from a clean checkout and the installed kit, and the SDC
+files are the committed constraints. The LEF abstract and the Liberty
+views are not built yet.
 
 .. list-table::
    :header-rows: 1

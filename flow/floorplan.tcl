@@ -98,6 +98,12 @@ foreach row [$block getRows] {
     set origin_x [$box xMin]
     set origin_y [$box yMin]
     set kept_sites [expr {int(round(($keepout_left * $dbu - $origin_x) / ($site_width * $dbu)))}]
+    # The two rows that share the rail on the keep-out's top edge end two
+    # sites short. That rail and its via stacks would otherwise end on the
+    # corner of the M2 obstruction, which breaks the end-of-line keep-out rule.
+    if {[$box yMax] == round($keepout_top * $dbu) || [$box yMin] == round($keepout_top * $dbu)} {
+        incr kept_sites -2
+    }
     odb::dbRow_destroy $row
     if {$kept_sites > 0} {
         odb::dbRow_create $block $name $row_site $origin_x $origin_y $orient HORIZONTAL \

@@ -69,3 +69,23 @@ give.
      - 1
      - 18,765
      - first clock tree, route and GDS
+   * - R06
+     - 0c234ce
+     - whole sign-off run
+     - +23.2
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 77 (V6 in the SRAM grid)
+     - 18,593
+     - first whole sign-off run
+   * - R07
+     - e99bf02
+     - sign-off slack check
+     - +25.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - layer RC table and stage margins
