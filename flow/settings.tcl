@@ -51,11 +51,17 @@ set rail_width 0.018
 set ring_width 0.4                    ;# M8 and M9 ring in the core margin
 set ring_spacing 0.1
 set ring_offset 0.1
-set m9_strap_width 1.2
+set m9_strap_width 1.7                ;# widest with the 1 um wide-metal spacing to the other net
 # A VDD and a VSS strap must both cross every SRAM (8.36 um wide), so the
 # pitch of one net stays below the macro width less a strap.
 set m9_strap_pitch 5.4
 set m8_m9_cut_pitch 0.114
+set m8_rail_strap_width 0.23          ;# rails stand 0.27 apart
+set m8_bar_strap_width 0.344          ;# SRAM bars stand 0.384 apart
+set m8_spacing 0.04
+set m8_short_edge_spacing 0.08        ;# to M8 shapes with an edge under 0.12 um, such as stack pads
+set sram_via_columns 6                ;# cuts along each SRAM bar under an M9 strap
+set v5_cut_pitch 0.058                ;# 0.034 um between cuts, the deck's least
 
 # SCAN
 set scan_chain_count 16

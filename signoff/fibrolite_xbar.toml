@@ -1,4 +1,5 @@
-include = "signoff/fibrolite_xbar.limits.toml"
+# The supplies are fed from the bump array above the block (signoff/feed_points.toml).
+include = ["signoff/fibrolite_xbar.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
