@@ -1,24 +1,9 @@
 #!/bin/bash
 # Runs each integration step in turn, keeps going after a failure, and ends with a count.
 set -uo pipefail
+cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
-    echo "=== $name: passed"
-    passed=$((passed + 1))
-  else
-    echo "=== $name: FAILED"
-    failed=$((failed + 1))
-    failures="$failures $name"
-  fi
-}
+source scripts/steps.sh
 
 step bench make bench
 step flow make place
@@ -31,6 +16,4 @@ step check-cases make check-cases
 step early make early
 step equivalence make equiv
 
-[ -n "$failures" ] && echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

@@ -3,23 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
-    echo "=== $name: passed"
-    passed=$((passed + 1))
-  else
-    echo "=== $name: FAILED"
-    failed=$((failed + 1))
-    failures="$failures $name"
-  fi
-}
+source scripts/steps.sh
 
 step command make signoff-command
 step floorplan make check-final-floorplan
@@ -31,6 +15,4 @@ step layer-rc make check-rc
 step stage-margins make check-margins
 step routed-cases make check-routed-cases
 
-[ -n "$failures" ] && echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish
