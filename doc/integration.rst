@@ -164,10 +164,13 @@ slow corner. Its supply pins are the M9 straps of its grid, which runs on M8
 and M9 and reaches the M1 and M2 rails and the SRAM supply pins through via
 stacks. The chip connects its own grid to these straps.
 
-The static drop inside the block, from its M9 pins to the cells, stays
-within 2% of each rail with 2.5 mW for each SRAM. The chip's drop down to
-those pins adds to it, so the chip must keep its own share of the overall
-limit.
+The static drop inside the block is judged with the supplies fed from a
+bump array: a bump every 50 um for each rail, VSS offset from VDD by 25 um
+in both directions, each with a 16 um pad over the M9 straps. The feed
+points are in ``signoff/feed_points.toml``. A sparser feed, or one that
+leaves the west edge further from a VSS bump, needs a new IR run. The
+chip's drop down to the bumps adds to the block's, so the chip must keep
+its own share of the overall limit.
 
 Signals are routed on M1 to M7 and the grid uses M8 and M9. Cells are
 ASAP7 LVT, RVT and SLVT, with SLVT at most 35% of the cells, and the eight

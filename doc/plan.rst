@@ -663,27 +663,25 @@ registers can stay in the monitor because the lowest report pins are about
 Power
 -----
 
-The grid uses M8 and M9 straps, with via stacks down to the M1 and M2 rails
-and to the SRAMs' M4 supply stripes. The M9 straps are at most 20 um apart,
-and one pair runs over each SRAM column so that every macro's stripes are
-reached. The block's supply pins are the M9 straps.
+The grid uses M9 straps north to south, 1.7 um wide at a pitch of 5.4 um
+for each net, tied to the M1 and M2 rails by single-cut via stacks, and an
+M8 strap on every rail and on every SRAM supply bar, which joins the M9
+straps of its net through via arrays. A VDD and a VSS strap cross every
+SRAM, and each SRAM bar gets a stack under each M9 strap of its net and one
+more at the middle of the macro. An M8 and M9 ring runs in the core margin.
+The block's supply pins are the M9 straps.
 
 The static drop must stay within 2% of each rail, which is 14 mV at 0.7 V,
-with 2.5 mW for each SRAM. A rough estimate, taking about 50 mW for the logic
-as an allowance until the workload's power figure exists:
-
-* cell current density: 71 mA over about 28,000 um\ :sup:`2` of rows, 2.5
-  uA/um\ :sup:`2`, or 1.4 uA per um of a supply rail
-* M1 and M2 rails in parallel have about 28 ohm/um, so a rail segment fed at
-  both ends every 20 um drops about 2 mV
-* a via stack from M9 to the rails has about 50 ohm and carries about 28 uA,
-  which adds about 1.4 mV
-* each SRAM draws 3.6 mA through about 44 supply stripes, each reached by
-  one stack, which gives about 4 mV at the macro
-
-The worst drop is thus near 5 mV, about a third of the limit. The chip's
-grid above the M9 pins has a drop of its own, which adds to ours, so the
-block keeps to its 2% share.
+with 2.5 mW for each SRAM. The chip feeds the block from bumps, so the drop
+is judged with a bump array as the feed: a bump every 50 um for each rail,
+VSS offset from VDD by half a pitch both ways, each with a 16 um pad that
+feeds the M9 straps under it. M9 straps alone then left every strap that no
+bump covers to the rails, which the SRAM columns cut, and the strip west of
+the SRAMs dropped 50% on VSS (run R08). The M8 straps spread the current
+east to west. The grid generator cannot build them, because its rail stacks
+do not pass an M8 strap layer, so the grid script draws them after it. The
+chip's own drop down to the bumps adds to ours, so the block keeps to its
+2% share.
 
 Layers and threshold voltages
 -----------------------------

@@ -89,3 +89,23 @@ give.
      - \-
      - \-
      - layer RC table and stage margins
+   * - R08
+     - 9584ffe
+     - sign-off trial, grid, power, IR, routing
+     - -2.1 (flow)
+     - \-
+     - \-
+     - 103 edges with free tracks
+     - 0 (router)
+     - \-
+     - static drop with a bump feed, M8 straps
+   * - R09
+     - 0243d33
+     - whole sign-off run
+     - +9.9
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 49 (V6 in the SRAM grid)
+     - 19,326
+     - RTL freeze
