@@ -95,10 +95,10 @@ set timing_modes [list func $sdc_file shift $shift_sdc_file]
 set clock_wire_layer M5               ;# clock wires are estimated on it until routed
 set clock_max_skew 30.0               ;# ps, the tree's own and a reserve for routing
 set clock_max_sink_slew 60.0          ;# ps, the sign-off limit on clock pins at the typical corner
-set hold_margin 5.0                   ;# ps at every scene, for extraction against the estimate
+set hold_margin 12.0                  ;# ps at every scene; sign-off read up to 7.7 ps less hold at FF than the flow (run R10)
 set setup_margin 0.0
-# The estimate after the tree ran 32.5 ps ahead of sign-off on the worst endpoint of that layout, 38.5 ps on a rerun.
-set margin_cts_ps 40.0                ;# ps, and after the tree
+# The estimate after the tree ran up to 59 ps ahead of sign-off on the endpoint closest to failing (run R10).
+set margin_cts_ps 60.0                ;# ps, and after the tree
 
 # GLOBAL ROUTE
 set clock_route_layers M4-M7          ;# clock nets above the leaves
