@@ -6,6 +6,9 @@ ps, hold at the corner named, area is standard-cell and SRAM area from
 synthesis or placement in um2. A dash is a figure that the stage does not
 give.
 
+``runs/signoff.csv`` holds the figures of run R10. The sign-off command
+writes it when run with ``--record``, and compares later runs with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -109,3 +112,23 @@ give.
      - 49 (V6 in the SRAM grid)
      - 19,326
      - RTL freeze
+   * - R10
+     - 9584ffe
+     - whole sign-off run
+     - +7.1
+     - 0
+     - -2.3 (FF)
+     - 87 edges with free tracks
+     - 425 (V6 in the SRAM grid)
+     - 19,286
+     - M8 grid and bump feed
+   * - R11
+     - a6366c1
+     - sign-off slack, electrical, routing, placement
+     - +14.0
+     - 0
+     - +2.3 (FF)
+     - \-
+     - 0 (router)
+     - 19,464
+     - hold margin
