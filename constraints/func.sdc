@@ -25,8 +25,15 @@ set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set management [at_mean_arrival mgmt_clk]
+# The flow times every corner in one session and names the scene whose own mean the ports
+# count from, as a session with one corner does.
+if {[info exists ::port_reference_scene]} {
+    set core [scene_port_reference clk $::port_reference_scene]
+    set management [scene_port_reference mgmt_clk $::port_reference_scene]
+} else {
+    set core [at_mean_arrival clk]
+    set management [at_mean_arrival mgmt_clk]
+}
 
 # INGRESS
 set ingress_inputs [get_ports {ingress?_valid ingress?_hp ingress?_request*}]

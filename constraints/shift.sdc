@@ -24,8 +24,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set management [at_mean_arrival mgmt_clk]
+# The flow times every corner in one session and names the scene whose own mean the ports
+# count from, as a session with one corner does.
+if {[info exists ::port_reference_scene]} {
+    set core [scene_port_reference clk $::port_reference_scene]
+    set management [scene_port_reference mgmt_clk $::port_reference_scene]
+} else {
+    set core [at_mean_arrival clk]
+    set management [at_mean_arrival mgmt_clk]
+}
 
 # SCAN PORTS
 # Chains 0 to 14 shift on clk and chain 15, the management domain, on mgmt_clk.

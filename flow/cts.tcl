@@ -26,11 +26,11 @@ foreach inst [scan_enable_buffers] {
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked an earlier
 # block's SRAMs well ahead of its registers. The SRAM clock pins therefore
-# leave their net for the build. Each SRAM then gets a root buffer of its own,
-# beside its clock pins, on the net above the leaf of the nearest register
-# that shared that net. The two pins load about 50 fF. Hung on that leaf,
-# they slowed a BUFx4 leaf by 50 ps, and behind a BUFx4 of their own they
-# saw 94 ps of slew at the typical corner, where sign-off allows 60.
+# leave their net for the build. Each pin then gets a BUFx12 of its own,
+# beside the pin, first on the net above the leaf of the nearest register
+# that shared that net. A pin loads about 25 fF, near what a leaf buffer
+# drives. Hung on a leaf, the two pins slowed a BUFx4 leaf by 50 ps, and
+# behind one BUFx12 for both they came 10 to 20 ps after their registers.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -96,11 +96,6 @@ dict for {inst pins} $srams {
         error "SRAM clock pins: the leaf of [[$register_pin getInst] getName] has no tree buffer"
     }
     set parent_net [[$leaf_driver findITerm A] getNet]
-    set loads {}
-    foreach pin $pins {
-        [lindex $pin 0] connect $parent_net
-        lappend loads [get_pins [$inst getName]/[[[lindex $pin 0] getMTerm] getName]]
-    }
     set box [$inst getBBox]
     set offset [ord::microns_to_dbu [expr {$sram_halo + 1.0}]]
     if {$x < ([$box xMin] + [$box xMax]) / 2} {
@@ -108,10 +103,16 @@ dict for {inst pins} $srams {
     } else {
         set x [expr {[$box xMax] + $offset}]
     }
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
-        -buffer_name sram_clock_${index}_buffer -net_name sram_clock_$index \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts "SRAM clock pins: [$inst getName] on its own buffer below [$parent_net getName]"
+    foreach pin $pins {
+        set iterm [lindex $pin 0]
+        set name [[$iterm getMTerm] getName]
+        $iterm connect $parent_net
+        set y [lindex [$iterm getAvgXY] 2]
+        insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins [$inst getName]/$name] \
+            -buffer_name sram_clock_${index}_${name}_buffer -net_name sram_clock_${index}_$name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    puts "SRAM clock pins: [$inst getName] on buffers of its own below [$parent_net getName]"
     incr index
 }
 
@@ -137,11 +138,217 @@ foreach clock [all_clocks] {
 }
 report_cts -out_file $report_dir/3_cts_tree.rpt
 
+# SRAM CLOCK BALANCE
+# On the parent of a register's leaf, an SRAM's clock came 10 to 40 ps after
+# the registers that it exchanges data with, and the figure moved with the
+# shape of the tree from one placement to the next, because that parent can
+# sit one or two levels above the registers. Each SRAM buffer is therefore
+# moved to the ungated tree net nearby whose arrival, plus the buffer's own
+# delay, comes nearest the mean arrival of those registers at the slow corner.
+proc sram_neighbour_clock_pins {inst} {
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins [$inst getName]/*] {
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && ![regexp {clk$} [get_full_name $pin]]} {
+            lappend inputs $pin
+        } elseif {$direction eq "output"} {
+            lappend outputs $pin
+        }
+    }
+    set pins [lsearch -all -inline [lmap pin [get_fanin -to $inputs -startpoints_only -flat] {get_full_name $pin}] */CLK]
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        if {$slash > 0} {
+            foreach clock_pin [get_pins -quiet "[string range $name 0 [expr {$slash - 1}]]/CLK"] {
+                lappend pins [get_full_name $clock_pin]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc late_arrival {pin} {
+    set value [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "SRAM clock balance: no arrival at $pin"
+    }
+    return $value
+}
+
+proc ungated_tree_nets {port} {
+    global block
+    set found {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && ![string match sram_clock_* [$inst getName]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    lappend found [list $output $inst]
+                    lappend next $output
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc box_distance {box x y} {
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    return [ord::dbu_to_microns [expr {$dx + $dy}]]
+}
+
+proc sram_offsets {balanced} {
+    set offsets {}
+    foreach {inst clock_pin buffer} $balanced {
+        set target 0.0
+        set neighbours [dict get $::sram_neighbour_pins $inst]
+        foreach pin $neighbours {
+            set target [expr {$target + [late_arrival $pin]}]
+        }
+        set target [expr {$target / [llength $neighbours]}]
+        set arrival [late_arrival [$inst getName]/[[$clock_pin getMTerm] getName]]
+        set tap_driver ""
+        foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tap_driver [$iterm getInst]
+            }
+        }
+        set tap [late_arrival [$tap_driver getName]/[[[$tap_driver getMaster] findMTerm Y] getName]]
+        dict set offsets $buffer [list [expr {$arrival - $target}] $target [expr {$arrival - $tap}]]
+    }
+    return $offsets
+}
+
+foreach scene [sta::scenes] {
+    set_scene [$scene name]
+    set_propagated_clock [all_clocks]
+}
+set_scene [lindex $timing_modes 0]_slow
+estimate_parasitics -placement
+set sram_neighbour_pins {}
+set balanced {}
+dict for {inst pins} $srams {
+    dict set sram_neighbour_pins $inst [sram_neighbour_clock_pins $inst]
+    if {![llength [dict get $sram_neighbour_pins $inst]]} {
+        error "SRAM clock balance: no register exchanges data with [$inst getName]"
+    }
+    foreach pin $pins {
+        set clock_pin [lindex $pin 0]
+        set buffer ""
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq ""} {
+            error "SRAM clock balance: [$inst getName] has a clock pin without a buffer"
+        }
+        lappend balanced $inst $clock_pin $buffer
+    }
+}
+# Each buffer is tried at every size on its first net, which gives the
+# delay that each size adds or takes away.
+proc size_trials {balanced sizes} {
+    set trials {}
+    foreach name $sizes {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "SRAM clock balance: the kit has no $name"
+        }
+        foreach {inst clock_pin buffer} $balanced {
+            $buffer swapMaster $master
+        }
+        estimate_parasitics -placement
+        dict set trials $name [sram_offsets $balanced]
+    }
+    return $trials
+}
+
+proc keep_best_size {balanced trials} {
+    foreach {inst clock_pin buffer} $balanced {
+        set best ""
+        dict for {name offsets} $trials {
+            set error [expr {abs([lindex [dict get $offsets $buffer] 0])}]
+            if {$best eq "" || $error < [lindex $best 1]} {
+                set best [list $name $error]
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    }
+    estimate_parasitics -placement
+    return [sram_offsets $balanced]
+}
+
+set tree_nets [ungated_tree_nets clk]
+set first_master [[lindex $balanced 2] getMaster]
+set before [sram_offsets $balanced]
+set trials [size_trials $balanced $sram_clock_buffer_sizes]
+foreach {inst clock_pin buffer} $balanced {
+    $buffer swapMaster $first_master
+}
+estimate_parasitics -placement
+
+# Then each buffer in turn takes the net and size whose sum comes nearest
+# the mean. A net slows a little with each buffer that it takes, so a move
+# that comes out worse than before is taken back.
+set offsets $before
+foreach {inst clock_pin buffer} $balanced {
+    lassign [dict get $offsets $buffer] offset target delay
+    set input [$buffer findITerm A]
+    set current [list [$input getNet] [[$buffer getMaster] getName]]
+    lassign [lrange [$input getAvgXY] 1 2] x y
+    set best $current
+    set best_error [expr {abs($offset)}]
+    dict for {name sized} $trials {
+        set size_delay [expr {$delay + [lindex [dict get $sized $buffer] 0] - [lindex [dict get $before $buffer] 0]}]
+        foreach candidate $tree_nets {
+            lassign $candidate net driver
+            if {[box_distance [$net getTermBBox] $x $y] > $sram_tap_radius} {
+                continue
+            }
+            set error [expr {abs([late_arrival [$driver getName]/Y] + $size_delay - $target)}]
+            if {$error < $best_error} {
+                set best [list $net $name]
+                set best_error $error
+            }
+        }
+    }
+    if {$best eq $current} {
+        continue
+    }
+    foreach choice [list $best $current] {
+        $input disconnect
+        $input connect [lindex $choice 0]
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+        estimate_parasitics -placement
+        set moved [sram_offsets $balanced]
+        if {abs([lindex [dict get $moved $buffer] 0]) < abs($offset)} {
+            break
+        }
+    }
+    set offsets $moved
+}
+set after [keep_best_size $balanced [size_trials $balanced $sram_clock_buffer_sizes]]
+foreach {inst clock_pin buffer} $balanced {
+    puts [format "SRAM clock balance: %s/%s %+.1f ps from its %d registers before, %+.1f after, %s on %s" [$inst getName] \
+        [[$clock_pin getMTerm] getName] [lindex [dict get $before $buffer] 0] [llength [dict get $sram_neighbour_pins $inst]] \
+        [lindex [dict get $after $buffer] 0] [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName]]
+}
+
+# SCAN ORDER
+source $flow_dir/scan_reorder.tcl
+
 # PORT BUDGETS
 # The port delays count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_mode_constraints
-estimate_parasitics -placement
+read_mode_constraints_on {estimate_parasitics -placement}
 report_scene_slack "clock tree, before repair" $report_dir/3_cts_slack_built.rpt
 
 # REPAIR

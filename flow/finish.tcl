@@ -40,7 +40,7 @@ write_verilog $pnr_dir/6_final.v
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/6_final.spef
-read_scene_parasitics $pnr_dir/6_final.spef
+read_mode_constraints_on {read_scene_parasitics $pnr_dir/6_final.spef}
 report_scene_slack "final" $report_dir/6_final_slack.rpt
 report_limit_violations "final"
 report_vt_mix "final"

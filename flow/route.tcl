@@ -27,7 +27,7 @@ if {$route_step eq "global"} {
         set_global_routing_layer_adjustment $layer $share
     }
     global_route -congestion_report_file $report_dir/4_groute_congestion.rpt -verbose
-    estimate_parasitics -global_routing
+    read_mode_constraints_on {estimate_parasitics -global_routing}
     report_scene_slack "global route, before repair" $report_dir/4_groute_slack_routed.rpt
     report_limit_violations "global route, before repair"
 
@@ -122,7 +122,7 @@ if {$route_step eq "detailed"} {
     # REPORTS
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $pnr_dir/5_route.spef
-    read_scene_parasitics $pnr_dir/5_route.spef
+    read_mode_constraints_on {read_scene_parasitics $pnr_dir/5_route.spef}
     report_scene_slack "detailed route" $report_dir/5_route_slack.rpt
     report_limit_violations "detailed route"
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -13,17 +13,21 @@ proc read_corner_libraries {} {
 # Both modes are timed at both corners, so that hold repair also sees the
 # scan shift paths at the fast corner. The scenes are made before the
 # constraints are read, because at_mean_arrival measures the tree in each.
+# Each scene has a mode of its own, so that its ports can count from its own
+# corner's mean clock arrival (see PORT REFERENCE).
 proc define_timing_scenes {} {
     global slow_liberty fast_liberty sram_liberty timing_modes
     set corners [dict create \
         slow [concat $slow_liberty [list $sram_liberty]] \
         fast [concat $fast_liberty [list $sram_liberty]]]
     foreach {mode file} $timing_modes {
-        set_mode $mode
+        foreach corner [dict keys $corners] {
+            set_mode ${mode}_$corner
+        }
     }
     foreach {mode file} $timing_modes {
         dict for {corner libraries} $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty $libraries
+            define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libraries
         }
     }
 
@@ -33,16 +37,76 @@ proc define_timing_scenes {} {
     sta::worst_slack_cmd max
 }
 
-# A command that names no scene warns once a mode has several, so each mode
-# is read and checked with its slow scene named.
+# A command that names no scene warns once there are several, so each
+# scene's mode is read and checked with that scene named.
 proc read_mode_constraints {} {
     global timing_modes
+    set ::port_reference_cache {}
     foreach {mode file} $timing_modes {
-        set_scene ${mode}_slow
-        read_constraints $file
-        check_endpoints
+        foreach corner {slow fast} {
+            set_scene ${mode}_$corner
+            set ::port_reference_scene ${mode}_$corner
+            read_constraints $file
+            check_endpoints
+        }
     }
+    unset ::port_reference_scene
     set_scene [lindex $timing_modes 0]_slow
+}
+
+# CONSTRAINTS ON PARASITICS
+# The register at the mean clock arrival must be found with the wires
+# annotated, as sign-off finds it. Found before them, it lay 7.5 ps after the
+# fast corner's mean on run R10, and the flow read that much more hold at
+# every port. A set_load in the constraints is not seen until the parasitics
+# come again, so they are annotated before and after the constraints.
+proc read_mode_constraints_on {parasitics} {
+    uplevel 1 $parasitics
+    read_mode_constraints
+    uplevel 1 $parasitics
+}
+
+# PORT REFERENCE
+# The port budgets count from a register at the mean clock arrival. Sign-off
+# times one corner a session and takes the register nearest that corner's
+# mean. With every corner in one session the helper takes one register for
+# all of them, which can lie off the mean at one corner. The SDC therefore
+# asks for this scene's own register here.
+proc scene_clock_arrivals {clock scene} {
+    # A mode has no clock until its own file is read, so the arrivals are
+    # measured anew for each scene.
+    set key "$scene $clock"
+    if {![dict exists $::port_reference_cache $key]} {
+        dict set ::port_reference_cache $key [::clock_arrival::sinks $clock]
+    }
+    set found [dict get $::port_reference_cache $key]
+    if {![dict size $found]} {
+        return {}
+    }
+    if {![dict exists $found $scene]} {
+        error "port reference: no clock arrival of $clock in scene $scene"
+    }
+    return [dict get $found $scene]
+}
+
+proc scene_port_reference {clock scene} {
+    set pins [scene_clock_arrivals $clock $scene]
+    if {![dict size $pins]} {
+        return [list -clock $clock]
+    }
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    return [list -clock $clock -reference_pin [lindex $nearest 2]]
+}
+
+# Mean clock arrival in ps of the scene's registers, as the ports count from it.
+proc scene_mean_arrival {clock scene} {
+    set pins [scene_clock_arrivals $clock $scene]
+    if {![dict size $pins]} {
+        error "mean clock arrival: no register of $clock timed in scene $scene"
+    }
+    return [::clock_arrival::mean $pins]
 }
 
 # EXTRACTED PARASITICS

@@ -24,8 +24,7 @@ read_corner_libraries
 read_db $layout_file
 define_timing_scenes
 set ::clock_tree_built 1
-read_mode_constraints
-read_scene_parasitics $spef_file
+read_mode_constraints_on {read_scene_parasitics $spef_file}
 
 # REGISTER GROUPS
 # Clock pins of the registers next to each group of ports, found through
