@@ -17,11 +17,12 @@ SUM := scripts/content_sum.sh
 CONFIG := signoff/$(TOP).toml
 RC_TABLE := flow/layer_rc.tcl
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_ARGS ?=
 
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean FORCE
+.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views FORCE
 
 all: place
 
@@ -41,7 +42,7 @@ $(STAMPS)/place.sum: $(PNR)/1_floorplan.odb FORCE
 	@$(SUM) $@ $(PNR)/1_floorplan.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl
 
 $(STAMPS)/cts.sum: $(PNR)/2_place.odb FORCE
-	@$(SUM) $@ $(PNR)/2_place.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/cts.tcl
+	@$(SUM) $@ $(PNR)/2_place.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl
 
 $(STAMPS)/groute.sum: $(PNR)/3_cts.odb FORCE
 	@$(SUM) $@ $(PNR)/3_cts.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/route.tcl
@@ -127,8 +128,22 @@ check-margins: $(PNR)/6_final.odb $(SIGNOFF_OUT)
 layer-rc: $(PNR)/6_final.odb $(SIGNOFF_OUT)
 	PNR_RUN="$(PNR_RUN)" scripts/fit_layer_rc.py --reference $(SIGNOFF_OUT)/parasitics/SS.spef
 
+# The goals are judged in the whole run, since the die-area goal needs the layout.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
+
+# All 128 monitor counters to saturation and back through the management
+# port, about 1.1 million cycles. The sign-off bench keeps the short run of
+# 5 counters, because this one takes about two minutes in Verilator.
+saturation:
+	mkdir -p $(BUILD)/checks/saturation
+	printf '%s\n' $(abspath $(MODELS) tests/models/clock_gate_cells.v $(RTL) tb/xbar_model.sv tb/fibrolite_xbar_tb.sv) > $(BUILD)/checks/saturation/files.f
+	timeout 600 $(SIM_CHECK) $(BUILD)/checks/saturation/files.f fibrolite_xbar_tb +test=saturation +every_counter > $(BUILD)/checks/saturation/run.log 2>&1 \
+		|| { tail -30 $(BUILD)/checks/saturation/run.log; echo "saturation: the run failed, see $(BUILD)/checks/saturation/run.log"; exit 1; }
+	@grep -q '^saturation: 128 of 128 counters driven past' $(BUILD)/checks/saturation/run.log \
+		&& grep -qx 'BENCH PASS' $(BUILD)/checks/saturation/run.log && ! grep -q 'BENCH FAIL' $(BUILD)/checks/saturation/run.log \
+		|| { tail -30 $(BUILD)/checks/saturation/run.log; echo "saturation: no pass line, see $(BUILD)/checks/saturation/run.log"; exit 1; }
+	@grep '^saturation: 128 of 128' $(BUILD)/checks/saturation/run.log
 
 early: $(PNR)/2_place.odb
 	signoff run $(CONFIG) --early $(PNR)/2_place.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
@@ -141,8 +156,9 @@ equiv: $(PNR)/2_place.odb
 signoff: $(PNR)/6_final.gds
 	BUILD=$(BUILD) CONFIG=$(CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff-command: $(PNR)/6_final.gds
-	signoff run $(CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 check-final-floorplan: $(PNR)/6_final.odb
 	$(FLOORPLAN_CHECK) $(PNR)/6_final.def
@@ -165,6 +181,10 @@ check-final-vt: $(PNR)/6_final.odb
 check-clock-arrival: $(PNR)/6_final.odb
 	$(PNR_RUN) scripts/check_clock_arrival.tcl
 
+# Hold buffers by the class of path that they repair, a report only.
+report-hold: $(PNR)/6_final.odb
+	$(PNR_RUN) scripts/report_hold_buffers.tcl
+
 check-routed-cases: $(PNR)/6_final.odb
 	PNR_RUN="$(PNR_RUN)" SIGNOFF_OUT=$(SIGNOFF_OUT) tests/routed_cases.sh
 
@@ -176,6 +196,25 @@ clean:
 picture: $(PNR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PNR)/2_place.def IMAGE=$(PNR)/reports/placed.png openroad -no_init -exit flow/picture.tcl
 	magick $(PNR)/reports/placed.png -resize 440x -colors 32 $(PNR)/reports/placed_small.png
+
+# VIEWS
+# The hand-off views, each Liberty file and each mode's SDC from a session of
+# its own. The LEF, Liberty and SDC files are committed under views/ once
+# copied there from the build. The GDS, the netlists and the SPEF files are
+# rebuilt here and never committed.
+VIEWS := $(BUILD)/views
+VIEW_STEPS := abstract SS TT FF func shift
+
+views: $(PNR)/6_final.gds
+	mkdir -p $(VIEWS)/logs
+	cp $(PNR)/6_final.gds $(VIEWS)/$(TOP).gds
+	LAYOUT=$(PNR)/6_final.odb NETLIST_OUT=$(VIEWS)/$(TOP).v $(PNR_RUN) scripts/write_netlist.tcl > $(VIEWS)/logs/netlist.log 2>&1 || (tail -30 $(VIEWS)/logs/netlist.log; exit 1)
+	for step in $(VIEW_STEPS); do \
+		VIEW_STEP=$$step $(PNR_RUN) flow/views.tcl > $(VIEWS)/logs/$$step.log 2>&1 || { tail -30 $(VIEWS)/logs/$$step.log; exit 1; }; \
+	done
+
+check-views: views
+	scripts/check_views.py --views $(VIEWS) --def $(PNR)/6_final.def --signoff $(SIGNOFF_OUT)
 
 FORCE:
 

@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 source scripts/steps.sh
 
+# The views come first, because the command compares the committed ones with them.
+step views make views
 step command make signoff-command
 step floorplan make check-final-floorplan
 step scan make check-final-scan
@@ -13,6 +15,8 @@ step vt make check-final-vt
 step clock-arrival make check-clock-arrival
 step layer-rc make check-rc
 step stage-margins make check-margins
+step view-check make check-views
+step hold-buffers make report-hold
 step routed-cases make check-routed-cases
 
 finish

@@ -69,3 +69,28 @@ reason = "the four-phase read handshake between mgmt_clk and clk, one two-flop s
 scheme = "qualified"
 from = ["u_mgmt.request_address", "u_mgmt.read_hold"]
 reason = "the read address and the read data are loaded before their request or acknowledge rises and held until it falls"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/fibrolite_xbar.lef"
+built = "$build/views/fibrolite_xbar.lef"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_SS.lib"
+built = "$build/views/fibrolite_xbar_SS.lib"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_TT.lib"
+built = "$build/views/fibrolite_xbar_TT.lib"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_FF.lib"
+built = "$build/views/fibrolite_xbar_FF.lib"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_func.sdc"
+built = "$build/views/fibrolite_xbar_func.sdc"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_shift.sdc"
+built = "$build/views/fibrolite_xbar_shift.sdc"

@@ -59,5 +59,16 @@ else
   failed=$((failed + 1))
 fi
 
+# LEF PIN MOVED
+# The ingress pin of port 0 mirrored from the west edge to the east edge.
+lef=$build/views/fibrolite_xbar.lef
+if tests/cases/lef_pin_moved.py "$lef" "$scratch/lef_pin_moved.lef" ingress0_valid > "$scratch/lef_pin_moved_edit.log" 2>&1; then
+  expect_failure lef_pin_moved '^views_faults = [1-9][0-9]*$' \
+    scripts/check_views.py --signoff "$signoff_out" --lef "$scratch/lef_pin_moved.lef"
+else
+  echo "FAIL  lef_pin_moved: the moved abstract could not be made (make views first), see $scratch/lef_pin_moved_edit.log"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
