@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 source scripts/steps.sh
 
 step bench make bench
+step saturation make saturation
 step flow make place
 step floorplan make check-floorplan
 step guards make check-guards

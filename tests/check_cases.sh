@@ -9,7 +9,21 @@ fi
 build=$(realpath -m "${BUILD:-build}")
 scratch=$build/checks/cases
 layout=$build/pnr/2_place.odb
-if [ ! -f "$layout" ]; then
+
+# Cases named as arguments run alone, every case otherwise.
+cases="scan_chain_cut credit_manager_no_reset vt_mix_slvt counter_wraps"
+selected="$*"
+for name in $selected; do
+  if [[ " $cases " != *" $name "* ]]; then
+    echo "check cases: no case $name, the cases are: $cases" >&2
+    exit 1
+  fi
+done
+wanted() {
+  [ -z "$selected" ] || [[ " $selected " == *" $1 "* ]]
+}
+
+if wanted scan_chain_cut && [ ! -f "$layout" ]; then
   echo "check cases: missing $layout, so the cases cannot run (make place first)" >&2
   exit 1
 fi
@@ -25,23 +39,57 @@ source tests/expect_failure.sh
 # SCAN CHAIN CUT
 # The good netlist is written from the placed database and one scan input of
 # it tied low.
-env LAYOUT="$layout" NETLIST_OUT="$scratch/placed.v" $PNR_RUN scripts/write_netlist.tcl \
-  > "$scratch/write_netlist.log" 2>&1
-if [ -s "$scratch/placed.v" ] && tests/cases/scan_chain_cut.py "$scratch/placed.v" "$scratch/scan_chain_cut.v"; then
-  expect_failure scan_chain_cut '^scan_chains_passing = 15$' \
-    scripts/check_scan_shift.py --netlist "$scratch/scan_chain_cut.v" --work "$scratch/scan_chain_cut"
-else
-  echo "FAIL  scan_chain_cut: the cut netlist could not be made, see $scratch/write_netlist.log"
-  failed=$((failed + 1))
+if wanted scan_chain_cut; then
+  env LAYOUT="$layout" NETLIST_OUT="$scratch/placed.v" $PNR_RUN scripts/write_netlist.tcl \
+    > "$scratch/write_netlist.log" 2>&1
+  if [ -s "$scratch/placed.v" ] && tests/cases/scan_chain_cut.py "$scratch/placed.v" "$scratch/scan_chain_cut.v"; then
+    expect_failure scan_chain_cut '^scan_chains_passing = 15$' \
+      scripts/check_scan_shift.py --netlist "$scratch/scan_chain_cut.v" --work "$scratch/scan_chain_cut"
+  else
+    echo "FAIL  scan_chain_cut: the cut netlist could not be made, see $scratch/write_netlist.log"
+    failed=$((failed + 1))
+  fi
 fi
 
 # CONTROL REGISTER WITHOUT RESET
-expect_failure credit_manager_no_reset '^unknown_control_outputs = [1-9][0-9]*$' \
-  scripts/check_xstate.py --rtl-only --rtl-patch tests/cases/credit_manager_no_reset.patch \
-  --work "$scratch/credit_manager_no_reset"
+if wanted credit_manager_no_reset; then
+  expect_failure credit_manager_no_reset '^unknown_control_outputs = [1-9][0-9]*$' \
+    scripts/check_xstate.py --rtl-only --rtl-patch tests/cases/credit_manager_no_reset.patch \
+    --work "$scratch/credit_manager_no_reset"
+fi
 
 # TOO MANY SLVT CELLS
-expect_failure vt_mix_slvt '^slvt_pct = 40\.0$' scripts/check_vt_mix.py tests/cases/vt_mix_slvt.def
+if wanted vt_mix_slvt; then
+  expect_failure vt_mix_slvt '^slvt_pct = 40\.0$' scripts/check_vt_mix.py tests/cases/vt_mix_slvt.def
+fi
+
+# COUNTER THAT WRAPS
+# Counter 77 (partition 4, slice 6, miss) wraps at 65,535 in a patched copy of
+# the RTL. The saturation rule runs on the copy and must fail on that snapshot
+# alone. MAKEFLAGS is dropped so that the flags and variables of an outer make
+# (check-cases) do not reach the inner one.
+if wanted counter_wraps; then
+  copy=$scratch/counter_wraps
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl"
+  if patch -p1 --batch --silent -d "$copy" -i "$PWD/tests/cases/counter_wraps.patch" > "$scratch/counter_wraps_patch.log" 2>&1; then
+    env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory saturation BUILD="$copy" RTL="$(echo "$copy"/rtl/*.v)" \
+      > "$scratch/counter_wraps.log" 2>&1
+    status=$?
+    message=$(grep -Em1 '^BENCH FAIL cycle [0-9]+: wave [0-9]+: snapshot 4d \(partition 4, slice 6, miss\) reads [0-9]+ after [0-9]+ reports, expected 65535$' \
+      "$scratch/counter_wraps.log")
+    if [ "$status" -ne 0 ] && [ -n "$message" ] && grep -qx 'BENCH FAIL: 1 mismatches' "$scratch/counter_wraps.log"; then
+      echo "PASS  counter_wraps: caught, ${message#BENCH FAIL }"
+      passed=$((passed + 1))
+    else
+      echo "FAIL  counter_wraps: exit $status, expected one mismatch on snapshot 4d, see $scratch/counter_wraps.log"
+      failed=$((failed + 1))
+    fi
+  else
+    echo "FAIL  counter_wraps: the patch does not apply, see $scratch/counter_wraps_patch.log"
+    failed=$((failed + 1))
+  fi
+fi
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
