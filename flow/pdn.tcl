@@ -17,6 +17,10 @@ add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
     -offset [expr {$m9_strap_pitch / 4.0}] -extend_to_core_ring
+# The pattern's first strap (VSS) would stand too close to the ring and is
+# left out, so a narrow VSS strap takes its place at the west edge.
+add_pdn_stripe -grid core_grid -layer M9 -nets VSS -width $m9_edge_strap_width \
+    -offset $m9_edge_strap_offset -pitch $m9_strap_pitch -number_of_straps 1 -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M9} -max_rows 1 -max_columns 1
 # The default via arrays between M8 and M9 break the kit's cut spacing.
@@ -24,10 +28,12 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAM GRID
 # The SRAM supply pins are horizontal M4 bars. Every M9 strap over a macro
-# drops a via stack onto each bar of its net.
+# drops a via stack onto each bar of its net. The cut pitch is set by V6 and
+# V7. pdngen widens it on V8, whose cuts the M8 strap arrays below replace.
 define_pdn_grid -name sram_grid -macro -cells $sram_master -voltage_domains CORE \
     -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
-add_pdn_connect -grid sram_grid -layers {M4 M9} -max_rows 1 -max_columns $sram_via_columns
+add_pdn_connect -grid sram_grid -layers {M4 M9} -max_rows 1 -max_columns $sram_via_columns \
+    -cut_pitch $sram_cut_pitch
 
 pdngen
 
@@ -125,19 +131,31 @@ foreach name {VDD VSS} {
 }
 
 # The solver draws the current of each bar at the middle of its macro. Each
-# bar therefore gets one more stack there, a copy of one that pdngen built on
-# the same macro and net.
+# bar therefore gets one more stack there, a copy of the widest one that
+# pdngen built on the same macro and net. Stacks under a strap that only
+# grazes the macro have fewer cuts.
+proc cut_count {via} {
+    set count 0
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set stack_reach [ord::microns_to_dbu 0.6]
 set stack_clearance [ord::microns_to_dbu 0.1]
 set middle_stacks 0
 dict for {key parts} $stack_parts {
     lassign [split $key ,] inst name
     set origin {}
+    set most_cuts 0
     foreach part $parts {
         lassign $part kind via x y
-        if {$kind eq "via" && [[$via getBottomLayer] getName] eq "M4"} {
+        if {$kind eq "via" && [[$via getBottomLayer] getName] eq "M4" && [cut_count $via] > $most_cuts} {
             set origin [list $x $y]
-            break
+            set most_cuts [cut_count $via]
         }
     }
     if {![llength $origin]} {
@@ -184,8 +202,9 @@ dict for {key parts} $stack_parts {
                 dict lappend stack_parts $key [list via $via [expr {$middle + $offset}] $y]
             } else {
                 lassign $part kind layer x1 y1 x2 y2
-                odb::dbSBox_create $wire $layer [expr {$middle + $x1}] [expr {$y + $y1}] \
-                    [expr {$middle + $x2}] [expr {$y + $y2}] DRCFILL
+                set box [list [expr {$middle + $x1}] [expr {$y + $y1}] [expr {$middle + $x2}] [expr {$y + $y2}]]
+                odb::dbSBox_create $wire $layer {*}$box DRCFILL
+                dict lappend stack_parts $key [list fill $layer {*}$box]
             }
         }
         incr middle_stacks
@@ -193,16 +212,75 @@ dict for {key parts} $stack_parts {
 }
 
 # The kit's via rule gives V5 a single cut, the weakest link of the stack.
-# Four more cuts go beside it, inside the fill that pdngen left on M5 and M6.
+# More cuts go beside it, as many as the stack's M5 and M6 pads hold, since
+# the pads grow and shrink with the cut pitch and with the strap's overlap of
+# the macro. M5 must enclose each cut by 11 nm above and below.
+proc pad_span {parts layer_name x low high} {
+    set left ""
+    set right ""
+    foreach part $parts {
+        lassign $part kind
+        set boxes {}
+        if {$kind eq "fill"} {
+            lassign $part kind layer x1 y1 x2 y2
+            if {[$layer getName] eq $layer_name} {
+                lappend boxes [list $x1 $y1 $x2 $y2]
+            }
+        } else {
+            lassign $part kind via via_x via_y
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] eq $layer_name} {
+                    lappend boxes [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+                        [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+                }
+            }
+        }
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$y1 <= $low && $high <= $y2 && $x1 <= $x && $x <= $x2} {
+                set left [expr {$left eq "" ? $x1 : min($left, $x1)}]
+                set right [expr {$right eq "" ? $x2 : max($right, $x2)}]
+            }
+        }
+    }
+    list $left $right
+}
+
 set v5_pitch [ord::microns_to_dbu $v5_cut_pitch]
+set v5_enclosure [ord::microns_to_dbu 0.011]
 set v5_cuts 0
 dict for {key parts} $stack_parts {
     lassign [split $key ,] inst name
     set wire $added_wire($name)
+    set rows {}
+    foreach part $parts {
+        if {[lindex $part 0] eq "via"} {
+            dict lappend rows [lindex $part 3] $part
+        } else {
+            lassign $part kind layer x1 y1 x2 y2
+            dict lappend rows [expr {($y1 + $y2) / 2}] $part
+        }
+    }
     foreach part $parts {
         lassign $part kind via x y
-        if {$kind eq "via" && [[$via getBottomLayer] getName] eq "M5"} {
-            foreach step {-2 -1 1 2} {
+        if {$kind ne "via" || [[$via getBottomLayer] getName] ne "M5"} {
+            continue
+        }
+        foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getType] eq "CUT"} {
+                lassign [box_of $box] cut_x1 cut_y1 cut_x2 cut_y2
+            }
+        }
+        set row [dict get $rows $y]
+        lassign [pad_span $row M5 $x [expr {$y + $cut_y1 - $v5_enclosure}] [expr {$y + $cut_y2 + $v5_enclosure}]] m5_left m5_right
+        lassign [pad_span $row M6 $x [expr {$y + $cut_y1}] [expr {$y + $cut_y2}]] m6_left m6_right
+        if {$m5_left eq "" || $m6_left eq ""} {
+            continue
+        }
+        set left [expr {max($m5_left, $m6_left) - $x - $cut_x1}]
+        set right [expr {min($m5_right, $m6_right) - $x - $cut_x2}]
+        for {set step [expr {-(-$left / $v5_pitch)}]} {$step * $v5_pitch <= $right} {incr step} {
+            if {$step != 0} {
                 odb::dbSBox_create $wire $via [expr {$x + $step * $v5_pitch}] $y STRIPE
                 incr v5_cuts
             }

@@ -55,12 +55,18 @@ set m9_strap_width 1.7                ;# widest with the 1 um wide-metal spacing
 # A VDD and a VSS strap must both cross every SRAM (8.36 um wide), so the
 # pitch of one net stays below the macro width less a strap.
 set m9_strap_pitch 5.4
+# The edge strap stands in for the pattern's first VSS strap, which pdngen
+# leaves out within 1 um of the ring. It is centred between the ring and the
+# first VDD strap, and pdngen drops it at 0.5 um or wider.
+set m9_edge_strap_width 0.45
+set m9_edge_strap_offset 1.55         ;# core edge to its centre
 set m8_m9_cut_pitch 0.114
 set m8_rail_strap_width 0.23          ;# rails stand 0.27 apart
 set m8_bar_strap_width 0.344          ;# SRAM bars stand 0.384 apart
 set m8_spacing 0.04
 set m8_short_edge_spacing 0.08        ;# to M8 shapes with an edge under 0.12 um, such as stack pads
 set sram_via_columns 6                ;# cuts along each SRAM bar under an M9 strap
+set sram_cut_pitch 0.078              ;# 46 nm between the 32 nm cuts of V6 and V7, the deck wants 45
 set v5_cut_pitch 0.058                ;# 0.034 um between cuts, the deck's least
 
 # SCAN
