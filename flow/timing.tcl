@@ -66,6 +66,21 @@ proc read_mode_constraints_on {parasitics} {
     uplevel 1 $parasitics
 }
 
+# ROUTED LAYOUT
+# A routed database with its extraction, timed as the final stage times it.
+proc read_routed_layout {layout spef} {
+    foreach file [list $layout $spef] {
+        if {![file exists $file]} {
+            error "routed layout: $file is missing"
+        }
+    }
+    read_corner_libraries
+    read_db $layout
+    define_timing_scenes
+    set ::clock_tree_built 1
+    read_mode_constraints_on [list read_scene_parasitics $spef]
+}
+
 # PORT REFERENCE
 # The port budgets count from a register at the mean clock arrival. Sign-off
 # times one corner a session and takes the register nearest that corner's

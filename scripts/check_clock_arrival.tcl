@@ -13,18 +13,8 @@ set layout_file [env_or_default LAYOUT $pnr_dir/6_final.odb]
 set spef_file [env_or_default SPEF $pnr_dir/6_final.spef]
 set result_file [env_or_default RESULT $report_dir/clock_arrival.rpt]
 
-foreach file [list $layout_file $spef_file] {
-    if {![file exists $file]} {
-        error "clock arrival: $file is missing"
-    }
-}
-
 # DESIGN
-read_corner_libraries
-read_db $layout_file
-define_timing_scenes
-set ::clock_tree_built 1
-read_mode_constraints_on {read_scene_parasitics $spef_file}
+read_routed_layout $layout_file $spef_file
 
 # REGISTER GROUPS
 # Clock pins of the registers next to each group of ports, found through

@@ -2,7 +2,6 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -28,16 +27,8 @@ SHOWN_ARCS = 3
 # LAYOUT
 
 def read_setup_layers(check, setup):
-    checking.need_file(check, setup, " (make setup first)")
-    script = f"source {{{setup}}}\nputs $signal_layers\nputs $grid_layers\n"
-    try:
-        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=30)
-    except (FileNotFoundError, subprocess.TimeoutExpired) as error:
-        check.stop("inputs", f"cannot read the layers from {setup}: {error}")
-    lines = result.stdout.splitlines()
-    if result.returncode != 0 or len(lines) != 2 or not lines[0].split() or not lines[1].split():
-        check.stop("inputs", f"{setup} does not set signal_layers and grid_layers")
-    return lines[0].split(), lines[1].split()
+    signal_layers, grid_layers = checking.setup_lists(check, setup, ["signal_layers", "grid_layers"])
+    return signal_layers, grid_layers
 
 
 def orient(x, y, orientation):

@@ -92,16 +92,22 @@ def read_tail(log):
     return lines[-1][:160] if lines else ""
 
 
-def liberty_files(check, setup, corner="slow"):
+# Lists that the technology set-up sets, one for each name, each non-empty.
+def setup_lists(check, setup, names):
     need_file(check, setup, " (make setup first)")
-    script = f"source {{{setup}}}; puts [join ${corner}_liberty \\n]"
+    script = f"source {{{setup}}}\n" + "".join(f"puts [join ${name} {{ }}]\n" for name in names)
     try:
         result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=30)
     except (FileNotFoundError, subprocess.TimeoutExpired) as error:
-        check.stop("inputs", f"cannot read the Liberty list from {setup}: {error}")
-    files = result.stdout.split()
-    if result.returncode != 0 or not files:
-        check.stop("inputs", f"no {corner} Liberty list in {setup}")
+        check.stop("inputs", f"cannot read {', '.join(names)} from {setup}: {error}")
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or len(lines) != len(names) or not all(line.split() for line in lines):
+        check.stop("inputs", f"{setup} does not set {', '.join(names)}")
+    return [line.split() for line in lines]
+
+
+def liberty_files(check, setup, corner="slow"):
+    files = setup_lists(check, setup, [f"{corner}_liberty"])[0]
     for path in files:
         need_file(check, path)
     return files

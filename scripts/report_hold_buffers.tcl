@@ -8,18 +8,9 @@ set_thread_count $threads
 set layout_file [env_or_default LAYOUT $pnr_dir/6_final.odb]
 set spef_file [env_or_default SPEF $pnr_dir/6_final.spef]
 set result_file [env_or_default RESULT $report_dir/hold_buffers.rpt]
-foreach file [list $layout_file $spef_file] {
-    if {![file exists $file]} {
-        error "hold buffers: $file is missing"
-    }
-}
 
 # DESIGN
-read_corner_libraries
-read_db $layout_file
-define_timing_scenes
-set ::clock_tree_built 1
-read_mode_constraints_on {read_scene_parasitics $spef_file}
+read_routed_layout $layout_file $spef_file
 
 # HOLD BUFFERS
 # Hold repair names its buffers hold<number>. Each is put in the class of the
@@ -53,7 +44,7 @@ proc endpoint_class {path_end} {
         return output_ports
     }
     foreach pin [list $start $end] {
-        if {[get_property [$pin instance] is_macro]} {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
             return sram_pins
         }
     }
@@ -104,7 +95,11 @@ foreach name $buffers {
     if {[$start is_top_level_port]} {
         set launch [sta::time_sta_ui [[lindex [$path_end points] 0] arrival]]
     } else {
-        set launch [get_property $start arrival_min_rise]
+        set clock_pins [get_pins -quiet -of_objects [$start instance] -filter "is_clock == 1"]
+        if {[llength $clock_pins] != 1} {
+            error "hold buffers: no single clock pin on the launch register of $name"
+        }
+        set launch [get_property [lindex $clock_pins 0] arrival_min_rise]
     }
     set skew [expr {$capture - $launch}]
     dict lappend skews $class $skew
