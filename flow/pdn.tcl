@@ -289,6 +289,220 @@ dict for {key parts} $stack_parts {
 }
 utl::report "SRAM stacks: $middle_stacks added at the middle of the macros, $v5_cuts V5 cuts added"
 
+# RAIL STACKS
+# Where a rail ends under an M9 strap of its net, as at the SRAM halos, pdngen
+# often leaves out its M2 to M9 stack and gives no warning. Such a rail gets a
+# copy of the stack on the nearest rail of its net under the same strap, moved
+# along the rail so that the rail end does not cut it.
+proc part_boxes {part x y} {
+    set boxes {}
+    if {[lindex $part 0] eq "via"} {
+        foreach box [[lindex $part 1] getBoxes] {
+            lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    } else {
+        lassign $part kind layer x1 y1 x2 y2
+        lappend boxes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+    return $boxes
+}
+
+proc half_width {parts} {
+    set width 0
+    foreach part $parts {
+        foreach box [part_boxes $part 0 0] {
+            lassign $box layer x1 y1 x2 y2
+            set width [expr {max($width, -$x1, $x2)}]
+        }
+    }
+    return $width
+}
+
+proc place_stack {name parts x y} {
+    foreach part $parts {
+        if {[lindex $part 0] eq "via"} {
+            odb::dbSBox_create $::added_wire($name) [lindex $part 1] $x $y STRIPE
+        } else {
+            lassign $part kind layer x1 y1 x2 y2
+            odb::dbSBox_create $::added_wire($name) $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+                [expr {$x + $x2}] [expr {$y + $y2}] DRCFILL
+        }
+    }
+    dict lappend ::rail_stacks $name,$y $x
+    dict set ::copies $name,$x,$y $parts
+}
+
+set rail_stacks {}
+set copies {}
+set rail_segments {}
+set fills {}
+set stack_vias {}
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach shape [$wire getWires] {
+            lassign [box_of $shape] x1 y1 x2 y2
+            if {[$shape isVia]} {
+                set via [via_of $shape]
+                lassign [$shape getViaXY] x y
+                if {[[$via getBottomLayer] getName] in {M2 M3 M4 M5 M6 M7 M8}} {
+                    dict lappend stack_vias $name,$x,$y [list via $via]
+                }
+                if {[[$via getBottomLayer] getName] eq "M2"} {
+                    dict lappend rail_stacks $name,$y $x
+                }
+            } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
+                set x [expr {($x1 + $x2) / 2}]
+                set y [expr {($y1 + $y2) / 2}]
+                dict lappend fills $name,$x,$y [list fill [$shape getTechLayer] \
+                    [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]]
+            } elseif {[[$shape getTechLayer] getName] eq "M2" && [$shape getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rail_segments [list $name $x1 $x2 [expr {($y1 + $y2) / 2}]]
+            }
+        }
+    }
+}
+
+proc stack_at {name x y} {
+    if {[dict exists $::copies $name,$x,$y]} {
+        return [dict get $::copies $name,$x,$y]
+    }
+    set parts {}
+    foreach source [list $::stack_vias $::fills] {
+        if {[dict exists $source $name,$x,$y]} {
+            lappend parts {*}[dict get $source $name,$x,$y]
+        }
+    }
+    return $parts
+}
+
+proc stacks_on {name y} {
+    if {[dict exists $::rail_stacks $name,$y]} {
+        return [dict get $::rail_stacks $name,$y]
+    }
+    return {}
+}
+
+set rail_pitch [ord::microns_to_dbu 0.27]
+set strap_stacks 0
+set strap_stacks_skipped 0
+foreach segment $rail_segments {
+    lassign $segment name x1 x2 y
+    foreach strap [dict get $m9_straps $name] {
+        lassign $strap strap_x1 strap_y1 strap_x2 strap_y2
+        if {$x2 <= $strap_x1 || $x1 >= $strap_x2 || $y < $strap_y1 || $y > $strap_y2} {
+            continue
+        }
+        set found 0
+        foreach x [stacks_on $name $y] {
+            if {$strap_x1 <= $x && $x <= $strap_x2 && $x1 <= $x && $x <= $x2} {
+                set found 1
+            }
+        }
+        if {$found} {
+            continue
+        }
+
+        # Nearest rail of the net with a stack under this strap
+        set template {}
+        for {set step 1} {$step <= 1000 && ![llength $template]} {incr step} {
+            foreach other [list [expr {$y - $step * $rail_pitch}] [expr {$y + $step * $rail_pitch}]] {
+                foreach x [stacks_on $name $other] {
+                    if {$strap_x1 <= $x && $x <= $strap_x2 && ![llength $template]} {
+                        set template [list $x [stack_at $name $x $other]]
+                    }
+                }
+            }
+        }
+        if {![llength $template]} {
+            incr strap_stacks_skipped
+            continue
+        }
+        lassign $template x parts
+        if {![llength $parts]} {
+            incr strap_stacks_skipped
+            continue
+        }
+        set reach [half_width $parts]
+        set low [expr {max($x1, $strap_x1) + $reach}]
+        set high [expr {min($x2, $strap_x2) - $reach}]
+        if {$low > $high} {
+            incr strap_stacks_skipped
+            continue
+        }
+        place_stack $name $parts [expr {min(max($x, $low), $high)}] $y
+        incr strap_stacks
+    }
+}
+
+# Rails that end at a SRAM halo are fed from one side only, and the SRAM
+# clock buffers sit at these ends. Extra M2 to M8 stacks near the end take
+# the current of the rail onto its M8 strap (drawn below) sooner. They carry
+# no V8, since most of them stand off the M9 straps of their net.
+set end_step [ord::microns_to_dbu $rail_end_stack_step]
+set halo_dbu [ord::microns_to_dbu $sram_halo]
+set end_tolerance [ord::microns_to_dbu 0.2]
+set end_reach [ord::microns_to_dbu $rail_end_stack_reach]
+set halo_edges {}
+foreach sram $srams {
+    lassign $sram inst left bottom right top
+    lappend halo_edges [list [expr {$left - $halo_dbu}] -1 [expr {$bottom - $halo_dbu}] [expr {$top + $halo_dbu}]]
+    lappend halo_edges [list [expr {$right + $halo_dbu}] 1 [expr {$bottom - $halo_dbu}] [expr {$top + $halo_dbu}]]
+}
+
+set end_stacks 0
+foreach segment $rail_segments {
+    lassign $segment name x1 x2 y
+    foreach edge $halo_edges {
+        lassign $edge edge_x side low high
+        if {$y <= $low || $y >= $high} {
+            continue
+        }
+        if {$side < 0 && abs($x2 - $edge_x) <= $end_tolerance} {
+            set end $x2
+            set inward -1
+        } elseif {$side > 0 && abs($x1 - $edge_x) <= $end_tolerance} {
+            set end $x1
+            set inward 1
+        } else {
+            continue
+        }
+        set nearest {}
+        foreach x [stacks_on $name $y] {
+            if {$nearest eq "" || abs($x - $end) < abs($nearest - $end)} {
+                set nearest $x
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        set parts {}
+        foreach part [stack_at $name $nearest $y] {
+            if {[lindex $part 0] eq "fill" || [[[lindex $part 1] getTopLayer] getName] ne "M9"} {
+                lappend parts $part
+            }
+        }
+        if {![llength $parts]} {
+            continue
+        }
+        set reach [half_width $parts]
+        for {set offset $reach} {$offset <= $end_reach && $offset <= $x2 - $x1 - $reach} {incr offset $end_step} {
+            set x [expr {$end + $inward * $offset}]
+            set clear 1
+            foreach other [stacks_on $name $y] {
+                if {abs($other - $x) < $end_step / 2} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                place_stack $name $parts $x $y
+                incr end_stacks
+            }
+        }
+    }
+}
+utl::report "Rail stacks: $strap_stacks added under straps that pdngen left bare ($strap_stacks_skipped with no room), $end_stacks added at rail ends beside the SRAMs"
+
 # M8 STRAPS
 # pdngen stops (PDN-0179) with an M8 strap layer in this grid, because its
 # rail stacks do not pass one. The straps are drawn here instead: one on

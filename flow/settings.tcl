@@ -68,6 +68,8 @@ set m8_short_edge_spacing 0.08        ;# to M8 shapes with an edge under 0.12 um
 set sram_via_columns 6                ;# cuts along each SRAM bar under an M9 strap
 set sram_cut_pitch 0.078              ;# 46 nm between the 32 nm cuts of V6 and V7, the deck wants 45
 set v5_cut_pitch 0.058                ;# 0.034 um between cuts, the deck's least
+set rail_end_stack_step 0.9           ;# added M2 to M8 stacks on rails ending at a SRAM halo
+set rail_end_stack_reach 5.4          ;# from the rail end, one strap pitch
 
 # SCAN
 set scan_chain_count 16
