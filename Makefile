@@ -22,7 +22,7 @@ SIGNOFF_ARGS ?=
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views FORCE
+.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed FORCE
 
 all: place
 
@@ -196,6 +196,10 @@ clean:
 picture: $(PNR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PNR)/2_place.def IMAGE=$(PNR)/reports/placed.png openroad -no_init -exit flow/picture.tcl
 	magick $(PNR)/reports/placed.png -resize 440x -colors 32 $(PNR)/reports/placed_small.png
+
+picture-routed: $(PNR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(PNR)/6_final.def IMAGE=$(PNR)/reports/routed.png openroad -no_init -exit flow/picture.tcl
+	magick $(PNR)/reports/routed.png -resize 440x -colors 64 $(PNR)/reports/routed_small.png
 
 # VIEWS
 # The hand-off views, each Liberty file and each mode's SDC from a session of

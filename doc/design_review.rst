@@ -9,7 +9,9 @@ flow run named in the last column.
 
 A second review of the plan, made by reading it against the requirements
 once the RTL stood, found R15 to R19. R19 was already handled by the
-specification and is kept with the run that now shows it.
+specification and is kept with the run that now shows it. R20 and later
+came from the sign-off runs of the routed block and changed the plan's
+clock tree, hold margin and power grid.
 
 Severity is high where a target or a function failed, medium where the
 design worked only with a fix that the plan did not state, and low where a
@@ -222,6 +224,38 @@ figure or rule was wrong but no target failed.
        128, the class share and ``be_quota``.
      - bounds run: seven throttled partitions at the class bound while the
        high-priority channel keeps its 16 credits and its rate.
+   * - R20
+     - The flow found the port reference register before any wire was
+       annotated, and one for both corners. At FF it arrived 7.5 ps after
+       the mean, so the flow's hold repair read 7.5 ps more hold at every
+       port than sign-off, and 29 input registers of ports 6 and 7 missed
+       by 2.3 ps in run R10.
+     - high
+     - Each corner finds its own reference register once the wires are
+       annotated. The hold margin of 6 ps is the largest remaining
+       difference on runs R10 and R11 (3.9 ps) plus 2 ps (plan, "Clock tree
+       and hold").
+     - run R12 (sign-off slack, hold +5.0 ps at FF) and the closing run R13
+   * - R21
+     - Each SRAM's clock hung on the parent of the nearest register's leaf,
+       which sits one or two levels above the registers, so the SRAM clocks
+       came 10 to 40 ps after the registers that they exchange data with
+       and moved by 20 ps between placements (40.0 ps in run R09 against
+       the own check's 30 ps).
+     - medium
+     - A buffer for each SRAM clock pin, with its tap net and drive chosen
+       by arrival against those registers' mean.
+     - the clock tree stage on the placements of runs R09 and R10 (within
+       -0.7 to +8.0 ps), and the SRAM clock check of the closing run R13
+   * - R22
+     - Scan chains stitched by location before the tree crossed between
+       clock nets at 16,694 shift steps, and hold repair put 7,281 of its
+       8,948 buffers (run R11) on those shift paths.
+     - medium
+     - Each chain is reordered after the tree to take one clock net's
+       flip-flops together (2,798 crossings).
+     - the hold buffer report of runs R12 and R13, and the scan shift
+       simulation of the routed netlist
 
 The following were recomputed and found sound:
 

@@ -5,92 +5,184 @@ Fibrolite-XBAR is one of the eight L2 request crossbars of the GPU, delivered
 as a hard block in ASAP7. Its west edge takes the eight output ports of the
 first crossbar stage, and its east edge drives eight L2 slices and takes
 their hit and miss reports. It carries up to eight requests a cycle at
-1.1 GHz. The block is one level, ``fibrolite_xbar``, laid out flat in an
-outline about 150 um wide and 225 um tall. The outline is fixed at RTL
-freeze, and the LEF gives the final size.
+1.1 GHz. The block is one level, ``fibrolite_xbar``, laid out flat in a die
+of 171.61 x 257.31 um (44,158 um\ :sup:`2`), fixed at RTL freeze (commit
+0243d33, run R09). The south-east corner of the die is a keep-out for the
+chip's thermal sensor and process monitor.
 
 The ports, formats, protocols and registers are given in the interface
-specification.
+specification. Unless a figure names run R11, it comes from the whole
+sign-off run R10 (commit 9584ffe), whose verdict was SIGNOFF FAIL on hold at
+FF, the VSS drop and the V6 spacing of the SRAM stacks. The design is not
+signed off.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 16 14 54
 
    * - Clock
-     - Period
-     - Use
+     - Period, func
+     - Period, shift
+     - Drives
    * - ``clk``
      - 909 ps
-     - the core and every link port, at SS, 0.63 V, 100 C
+     - 10 ns
+     - the core and every link port, 25,166 flip-flops (R10) and the 16
+       SRAM clock pins
    * - ``mgmt_clk``
      - 5 ns
-     - the management port, asynchronous to ``clk``
-   * - both
      - 10 ns
-     - scan shift, with ``scan_en`` high
+     - the management port, 31 flip-flops (R10), asynchronous to ``clk``
 
-Both resets are active low. Each is synchronized in its own domain by two
-flip-flops and applied synchronously, so its clock must run while it is
-asserted, and it must be held low for at least four cycles of that clock. The
-core leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises.
+The insertion delay is the mean arrival of the clock at the block's
+registers, counted from the clock pin. Every port budget counts from it.
 
-The two domains can be reset apart. A reset of the core alone empties the
-queues, clears credits, counters and throttles, and returns the
+.. list-table:: Insertion delay, run R10
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 295.0 ps
+     - 215.8 ps
+     - 170.8 ps
+   * - ``mgmt_clk``
+     - 41.3 ps
+     - 30.5 ps
+     - 24.3 ps
+
+In the same run the clock skew was 37.7 ps, the skew of the ``clk`` port
+registers 18.7 ps at SS against a limit of 45.5 ps, and the worst clock slew
+26.2 ps at TT against 60 ps. Both clock pins are single M5 pins on the north
+edge.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is
+synchronized in its own domain by two flip-flops and applied synchronously,
+so its clock must run while it is asserted, and it must be held low for at
+least four cycles of that clock. The two domains can be reset apart.
+
+Cycles below count the cycle that ends with the first rising edge of the
+domain's clock after its reset rises as cycle 1.
+
+.. list-table:: Leaving reset
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Domain
+     - Sequence
+     - First legal transfer
+   * - core, ``rst_n``
+     - the core takes its first step out of reset at the end of cycle 3, and
+       link inputs are sampled from that edge on
+     - a slice credit or a report in cycle 4, the first ingress credits on
+       the pins in cycle 4, the first request in cycle 5
+   * - management, ``mgmt_rst_n``
+     - ``mgmt_req_ready`` stays low while the domain is in reset, and rises
+       no earlier than cycle 4
+     - the first ``mgmt_clk`` cycle with ``mgmt_req_valid`` and
+       ``mgmt_req_ready`` both high
+
+After ``rst_n`` falls, the block can still pulse ingress credits for up to
+three cycles while its synchronized reset takes hold. The first stage and
+the slices are in reset by then and ignore them. A reset of the core alone
+empties the queues, clears credits, counters and throttles, and returns the
 configuration registers to their reset values. The management port still
-takes a read during it and answers after the reset. A reset of the
-management domain alone leaves traffic running. ``mgmt_rst_n`` must be shared
-with the management requester, because a read in progress is dropped by both
-sides, and ``mgmt_req_ready`` is low while the management domain is in reset.
+takes a read during it and answers after the reset.
+
+A reset of the management domain alone leaves traffic running.
+``mgmt_rst_n`` must be shared with the management requester, because a read
+in progress is dropped by both sides.
 
 Port timing
 -----------
 
 Each budget is the part of the cycle that the logic outside the block may
-use. It counts from the mean arrival of the clock at the block's port
-registers, and the arcs of the Liberty view include the block's clock
-insertion delay. The minimum external delay is 0 for every port, so hold at
-the boundary is met inside the block. The functional constraints give the
-driving cell, at most an x8 buffer, and the load assumed at each port.
+use, counted from the insertion delay above. The minimum external delay is
+0 for every port, so hold at the boundary is met inside the block. The
+constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on
+every output.
 
-.. list-table::
+The table gives the worst slack of the paths into or out of each port group
+at sign-off, setup at SS and hold at FF. Run R11 is the layout of commit
+a6366c1, with the flow's hold margin raised from 5 to 12 ps, and only its
+slack, electrical, routing and placement groups were run.
+
+.. list-table:: Port budgets and sign-off slack, func mode (ps)
    :header-rows: 1
-   :widths: 46 16 18 20
+   :widths: 30 10 12 12 12 12 12
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
-   * - ``ingress<p>_valid``, ``ingress<p>_hp``, ``ingress<p>_request``
+     - Budget
+     - Setup R10
+     - Setup R11
+     - Hold R10
+     - Hold R11
+   * - ``ingress<p>_valid``, ``_hp``, ``_request``
      - ``clk``
-     - 500 ps
-     -
-   * - ``ingress<p>_credit_hp``, ``ingress<p>_credit_be``
+     - 500 in
+     - +80.9
+     - +31.3
+     - -2.3
+     - +2.3
+   * - ``ingress<p>_credit_hp``, ``_credit_be``
      - ``clk``
-     -
-     - 450 ps
-   * - ``egress<s>_valid``, ``egress<s>_flit``
+     - 450 out
+     - +222.8
+     - +223.4
+     - +49.6
+     - +50.1
+   * - ``egress<s>_valid``, ``_flit``
      - ``clk``
-     -
-     - 360 ps
-   * - ``egress<s>_credit``, ``report<s>_valid``, ``report<s>_hit``,
-       ``report<s>_partition``
+     - 360 out
+     - +200.4
+     - +186.9
+     - +47.6
+     - +46.3
+   * - ``egress<s>_credit``, ``report<s>_valid``, ``_hit``, ``_partition``
      - ``clk``
-     - 410 ps
-     -
-   * - ``mgmt_req_valid``, ``mgmt_req_addr``, ``mgmt_rsp_ready``
+     - 410 in
+     - +138.7
+     - +136.3
+     - +6.1
+     - +11.9
+   * - ``mgmt_req_valid``, ``_addr``, ``mgmt_rsp_ready``
      - ``mgmt_clk``
-     - 2.5 ns
-     -
-   * - ``mgmt_req_ready``, ``mgmt_rsp_valid``, ``mgmt_rsp_data``
+     - 2,500 in
+     - +2,233.6
+     - +2,224.5
+     - +6.3
+     - +12.7
+   * - ``mgmt_req_ready``, ``mgmt_rsp_valid``, ``_data``
      - ``mgmt_clk``
-     -
-     - 2.5 ns
+     - 2,500 out
+     - +2,256.4
+     - +2,256.7
+     - +58.7
+     - +58.7
 
-``rst_n`` and ``mgmt_rst_n`` are asynchronous, and the scan ports are timed
-in the shift mode only.
+The ingress input registers of ports 6 and 7 missed hold at FF in R10 by up
+to 2.3 ps on 29 endpoints, and passed with +2.3 ps in R11. In R11 the
+ingress inputs' setup slack fell from +80.9 to +31.3 ps, on port 4 instead
+of port 5, while the hold cells between the ingress pins and their first
+logic went from 1,004 to 930. The cause has not been looked into.
+
+The arcs of the Liberty views count from the clock pin, so they include the
+insertion delay.
+
+*To be filled from the views:* the Liberty arcs of each port group at SS, TT
+and FF (setup and hold of the inputs, clock to output of the outputs).
+
+``rst_n`` and ``mgmt_rst_n`` are bounded to one core period (909 ps) with no
+hold check. The scan ports are timed in both modes (see Scan).
 
 Link partners
 -------------
@@ -99,10 +191,8 @@ The first stage and the slices must keep these rules, which the block does
 not check:
 
 * After ``rst_n`` rises they send nothing (no request, slice credit or
-  report) before the fourth ``clk`` cycle, counting the cycle that ends with
-  the first rising edge after the release as cycle 1. They reset their own
-  link logic with ``rst_n``, so no credit survives a core reset on either
-  side.
+  report) before cycle 4. They reset their own link logic with ``rst_n``,
+  so no credit survives a core reset on either side.
 * The first stage starts with no credit and sends a request only on a
   channel that holds a credit. A request with ``ingress<p>_hp`` high uses
   the high-priority channel, and one with it low uses the best-effort
@@ -124,101 +214,320 @@ different lists, or of different ports, may pass each other even on the same
 line address. The interface specification, section "Where requests meet",
 gives every case.
 
-Floorplan
----------
+Pin map
+-------
 
-.. list-table::
+Signal pins stand on three edges. The west and east pins are on M4, the
+north pins on M5, and the south edge has none. The port bands below are the
+regions that the floorplan gives each group, in die coordinates, and the
+last column gives where the pins were placed in run R10.
+
+.. list-table:: West edge, 472 pins on M4, 59 a port
    :header-rows: 1
-   :widths: 14 56 30
 
-   * - Edge
-     - Pins
-     - Order
-   * - west
-     - ``ingress<p>_*``, 472 pins
-     - port 0 at the north
-   * - east
-     - ``egress<s>_*`` and ``report<s>_*``, 632 pins, all above the
-       keep-out
-     - slice 0 at the north
-   * - north
-     - ``clk``, ``rst_n``, ``mgmt_*``, ``scan_*``, 65 pins
-     - clocks and resets in the middle, scan in the west half, management
-       in the east half
+   * - Pins
+     - Band y (um)
+     - Placed y in R10 (um)
+   * - ``ingress0_*``
+     - 225.15 to 257.31
+     - 225.23 to 231.85
+   * - ``ingress1_*``
+     - 192.98 to 225.15
+     - 193.07 to 207.95
+   * - ``ingress2_*``
+     - 160.82 to 192.98
+     - 160.91 to 178.00
+   * - ``ingress3_*``
+     - 128.66 to 160.82
+     - 132.20 to 160.81
+   * - ``ingress4_*``
+     - 96.49 to 128.66
+     - 101.10 to 116.65
+   * - ``ingress5_*``
+     - 64.33 to 96.49
+     - 73.07 to 96.40
+   * - ``ingress6_*``
+     - 32.16 to 64.33
+     - 40.72 to 64.24
+   * - ``ingress7_*``
+     - 0 to 32.16
+     - 14.70 to 32.08
 
-The LEF gives the layer and position of every pin.
+.. list-table:: East edge, 632 pins on M4, 79 a slice, all above the keep-out
+   :header-rows: 1
 
-The south-east corner of the block, half its width by a fifth of its height
-(85.81 x 51.57 um of the frozen outline), is kept for the chip's thermal sensor
-and process monitor. The block places no cell there, routes nothing on M1 to
-M5 and has no pins on that part of the east edge. The block's M6 and M7
-signals and its M8 and M9 grid may cross it. The LEF leaves M1 to M5 open
-over it, so that the sensor and monitor can be wired out across the south
-and east edges.
+   * - Pins
+     - Band y (um)
+     - Placed y in R10 (um)
+   * - ``egress0_*``, ``report0_*``
+     - 231.59 to 257.31
+     - 231.66 to 239.15
+   * - ``egress1_*``, ``report1_*``
+     - 205.88 to 231.59
+     - 205.93 to 213.42
+   * - ``egress2_*``, ``report2_*``
+     - 180.16 to 205.88
+     - 180.20 to 187.69
+   * - ``egress3_*``, ``report3_*``
+     - 154.44 to 180.16
+     - 154.00 to 180.11
+   * - ``egress4_*``, ``report4_*``
+     - 128.72 to 154.44
+     - 128.75 to 154.38
+   * - ``egress5_*``, ``report5_*``
+     - 103.00 to 128.72
+     - 119.92 to 128.65
+   * - ``egress6_*``, ``report6_*``
+     - 77.29 to 103.00
+     - 95.44 to 102.92
+   * - ``egress7_*``, ``report7_*``
+     - 51.57 to 77.29
+     - 69.71 to 77.20
 
-Power and layers
-----------------
+.. list-table:: North edge, 65 pins on M5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - Region x (um)
+     - Placed x in R10 (um)
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - 79.81 to 91.81
+     - 79.88, 82.19, 79.98
+   * - ``mgmt_clk``, ``mgmt_rst_n`` and the other 28 ``mgmt_*`` pins
+     - 128.71 to 171.61
+     - 128.75 to 131.63
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - slot c of 16 from the west, each 10.73 um wide
+     - 0.78 to 161.00
+
+The supply pins are the M9 straps of the grid (see Power).
+
+Keep-out
+--------
+
+The keep-out is the rectangle from (85.81, 0) to (171.61, 51.57) um, 85.81 x
+51.57 um or 10.0% of the die. The block has no row, cell or tap there and
+no routing below M6, and no pin on the east edge beside it. The block's M6
+and M7 signals and its M8 and M9 grid cross it, and run R10 had 145 M6 and 70
+M7 wire segments and the grid's straps over it.
+
+The LEF closes M1 to M7 over the whole die, the keep-out included. M1 to M5
+are closed there because the top level routes no signal below M6 over the
+keep-out, and M6 and M7 because the block's own wires cross it.
+
+Power
+-----
 
 The block has one supply, VDD and VSS, at 0.7 V typical and 0.63 V at the
-slow corner. Its supply pins are the M9 straps of its grid, which runs on M8
-and M9 and reaches the M1 and M2 rails and the SRAM supply pins through via
-stacks. The chip connects its own grid to these straps.
+slow corner. Its supply pins are the M9 straps of its grid, 1.7 um wide at a
+pitch of 5.4 um for each net, which reach the M1 and M2 rails and the SRAM
+supply bars through via stacks and M8 straps. The chip connects its bumps
+and its own grid to these straps. Signals are routed on M1 to M7 only.
 
-The static drop inside the block is judged with the supplies fed from a
-bump array: a bump every 50 um for each rail, VSS offset from VDD by 25 um
-in both directions, each with a 16 um pad over the M9 straps. The feed
-points are in ``signoff/feed_points.toml``. A sparser feed, or one that
-leaves the west edge further from a VSS bump, needs a new IR run. The
-chip's drop down to the bumps adds to the block's, so the chip must keep
-its own share of the overall limit.
+The static drop is judged with the supplies fed from a bump array over the
+block. Each bump's 16 um pad feeds every M9 strap of its net under it, and
+``signoff/feed_points.toml`` lists the points.
 
-Signals are routed on M1 to M7 and the grid uses M8 and M9. Cells are
-ASAP7 LVT, RVT and SLVT, with SLVT at most 35% of the cells, and the eight
-SRAMs are ``fakeregfile_128x64`` macros.
+.. list-table:: Feed points
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+     - Points
+   * - VDD
+     - x of 25, 75 and 125, y from 25 to 225 every 50
+     - 45, three straps under each of 15 pads
+   * - VSS
+     - x of 50, 100 and 150, y from 50 to 250 every 50
+     - 45, three straps under each of 15 pads
+
+A sparser feed, or one that leaves the west edge further from a VSS bump,
+needs a new drop analysis.
+
+The drops of the levels of a hierarchy add up, so the chip's limit on static
+drop is shared out between them. The block's share is 2% of each rail
+(14 mV at 0.7 V), from the bump pads down to the cell rails. The chip must
+keep its own drop down to the bumps within the rest of its limit.
+
+.. list-table:: Static drop with the bump feed, run R10
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Block's share
+     - Peak
+   * - VDD
+     - 1.37% (9.6 mV)
+     - 2%
+     - beside an SRAM clock buffer at (18.47, 251.91) um
+   * - VSS
+     - 2.24% (15.7 mV)
+     - 2%
+     - at the west edge of the core, (1.65, 50.76) um
+
+VSS takes more than its share. The grid generator leaves out the first VSS
+strap at the west edge next to the ring, and a change of the grid there is
+being made. The drop assumes 2.5 mW for each SRAM, whose timing and power
+views are typical only, so every SRAM figure is an estimate. The power at TT
+on the workload run was 99.1 mW (R10).
 
 Scan
 ----
 
 The block has full scan with the ports ``scan_en``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. In the functional mode ``scan_en`` must be held low. In
-the shift mode it is high and both clocks run at 10 ns.
+``scan_out[15:0]``, in 16 chains. Chains 0 to 14 hold the ``clk`` domain and
+are shifted by ``clk``. Chain 15 holds only the management domain and is
+shifted by ``mgmt_clk``. Each core chain takes one of 15 vertical strips of
+equal count, from the west. In the functional mode ``scan_en`` must be held
+low. In the shift mode it is high, both clocks run at 10 ns, and every clock
+gate is open, so every flip-flop shifts.
 
-* Chains 0 to 14 hold the ``clk`` domain and are shifted by ``clk``.
-* Chain 15 holds only the management domain and is shifted by ``mgmt_clk``.
-* The scan flip-flops have only an inverting output, so data is inverted at
-  every stage. A chain with an odd number of flip-flops returns its input
-  inverted, and the run records give each chain's length.
-* Every clock gate opens while ``scan_en`` is high, so every flip-flop
-  shifts.
+The scan flip-flops have only an inverting output, so data is inverted at
+every stage, and repair may add inverters on a shift path. The table gives
+each chain as the scan shift simulation of the routed netlist of run R10
+found it.
+
+.. list-table:: Scan chains, run R10
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flip-flops
+     - Output inverted
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 1,677
+     - yes
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 1,677
+     - yes
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 1,677
+     - yes
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk``
+     - 1,677
+     - yes
+   * - 12
+     - ``scan_in[12]``, ``scan_out[12]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 13
+     - ``scan_in[13]``, ``scan_out[13]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk``
+     - 1,678
+     - no
+   * - 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``mgmt_clk``
+     - 31
+     - yes
+
+The 16 chains hold all 25,197 flip-flops. At 10 ns a core chain loads in
+about 16.8 us.
+
+In the shift mode the scan ports have 4 ns outside the block on each side,
+and R10 left +5.75 ns of setup at SS on the inputs, +5.76 ns on the outputs
+and +4.9 ps of hold at FF (``scan_in[15]``). In the functional mode they
+have 450 ps, and those of chain 15 have 2.5 ns, with +209.9 ps of setup at
+SS and +4.9 ps of hold at FF in R10. ``scan_en`` is held by case analysis in
+both modes, so the delay of its buffer tree is in no sign-off figure, and
+the tester must allow for it when it switches between shift and capture.
 
 Hand-off views
 --------------
 
-The views below are the hand-off set. ``make gds`` builds the GDS, the
-routed netlist and the SPEF (``build/pnr/6_final.gds``, ``6_final.v``,
-``6_final.spef``) from a clean checkout and the installed kit, and the SDC
-files are the committed constraints. The LEF abstract and the Liberty
-views are not built yet.
+``make views`` writes the hand-off set from a routed build. The LEF, the
+Liberty views and the SDC are committed under ``views/``. The GDS, the
+netlist and the SPEF are rebuilt into the build folder from a clean
+checkout and the installed kit, and are not committed, since the repository
+holds no netlist, GDS or SPEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 16 18 66
 
    * - View
+     - Where
      - Contents
-   * - GDS
-     - the routed block merged with the kit's cell and SRAM layouts
    * - LEF
-     - the abstract with outline, pins, obstructions and the open keep-out
+     - ``views/``
+     - the abstract with outline, pins, supply straps and the obstructions of
+       M1 to M7 over the die and the keep-out
    * - Liberty
-     - timing models of the block at the slow, typical and fast corners
+     - ``views/``
+     - timing models of the block at SS, TT and FF
+   * - SDC
+     - ``views/``
+     - the constraints of the ``func`` and ``shift`` modes
+   * - GDS
+     - build folder
+     - the routed block merged with the kit's cell layouts, with the SRAM
+       as a black box, since the kit has no layout for it
    * - netlist
+     - build folder
      - the routed Verilog netlist of kit cells and SRAMs, with the scan
        chains
    * - SPEF
+     - build folder
      - parasitics extracted from the routed layout
-   * - SDC
-     - the constraints of the functional and shift modes
 
 The kit gives only a typical timing view for the SRAM, so every timing
 figure on an SRAM path, in the Liberty views too, is an estimate.
+
+*To be filled from the views:* the commit and run that the views were built
+from.

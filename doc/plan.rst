@@ -556,10 +556,60 @@ about 14 us.
 
 The scan flip-flop is ``SDFH``, which has only a QN output, so the data is
 inverted at every stage of a chain. Flip-flops are swapped for scan ones after
-the floorplan and stitched by location after a first global placement. No
-chain ends on a synchronizer's first stage. A scan shift simulation through
+the floorplan and stitched by location after a first global placement, and
+each chain is reordered by clock net once the tree is built (see "Clock
+tree and hold"). No chain ends on a synchronizer's first stage. A scan shift simulation through
 every chain checks the stitching and the inversions, and the run records
 give each chain's length.
+
+Clock tree and hold
+-------------------
+
+The tree builder balances the ``clk`` registers and their clock gates with a
+skew target of 30 ps. The 16 SRAM clock pins are left out of the build,
+because the builder gives macros a tree of their own, which clocked an
+earlier block's SRAMs well ahead of its registers. After the build each pin
+gets a buffer of its own beside it, and its place in the tree is chosen by
+arrival:
+
+* The target is the mean slow-corner arrival at the registers that write the
+  SRAM and those that take its read data, 234 for each SRAM.
+* The buffer takes the ungated tree net within 60 um, and a drive from
+  BUFx6f to BUFx24, whose arrival and delay together come nearest that mean.
+  The buffers are placed one at a time, and a move that comes out worse is
+  taken back, since a net slows a little with each buffer that it takes.
+
+With one buffer on the parent of the nearest register's leaf, the SRAM
+clocks came 10 to 40 ps after their registers, and the figure moved by 20 ps
+from one placement to the next, because that parent can sit one or two
+levels above the registers. Chosen by arrival, the 16 pins came within -1.5
+to +2.4 ps of their registers' mean on the placement of run R10 and within
+-0.7 to +8.0 ps on the placement of run R09, after the clock tree stage.
+
+The scan chains are stitched by location before the tree exists, so a
+shift step often joins two registers on different clock nets, whose
+arrivals can differ by 30 ps. After the build each chain takes the
+flip-flops of one clock net together, the nearest first, and keeps its last
+flip-flop, which was chosen to end the chain safely. On the layout of run
+R10 this took the steps between clock nets from 16,694 to 2,798.
+
+The port budgets count from the register nearest the mean clock arrival.
+Sign-off finds it with the extracted wires annotated, one corner to a
+session. The flow times both corners and both modes in one session, so
+each corner has a mode of its own there and finds its own register once
+the wires are estimated or extracted. Before that change the flow took one
+register for both corners, found before any wire was annotated, which at FF
+arrived 7.5 ps after the mean on the layout of run R10. Every port path then
+read 7.5 ps more hold in the flow than at sign-off, and 29 input registers
+of ports 6 and 7 missed by 2.3 ps.
+
+The hold margin covers what is left between the flow's timing and
+sign-off's, which comes from the two extractions. On endpoints within 15 ps
+of failing, the flow's final timing with the corrected reference read at
+most 3.9 ps more hold than sign-off on the layout of run R10 and 2.9 ps on
+that of run R11 (the 99th percentiles were 2.0 and 1.9 ps). We add 2 ps for
+the change from one layout to the next, so the margin is 6 ps at every
+scene, for the repairs after the tree and after global routing.
 
 Floorplan
 ---------

@@ -132,3 +132,13 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router)
      - 19,464
      - hold margin
+   * - R12
+     - 08313e4
+     - sign-off slack
+     - +12.5
+     - 0
+     - +5.0 (FF)
+     - \-
+     - 0 (router)
+     - 19,273
+     - port reference, scan order, SRAM clocks
