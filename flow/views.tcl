@@ -37,6 +37,22 @@ proc box_list {box} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The writers head each file with their own name. The committed views say
+# instead which target and script wrote them.
+proc restamp {file opening closing} {
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept [lsearch -all -inline -not -regexp $lines {generated-by:}]
+    if {[llength $kept] == [llength $lines]} {
+        error "views: $file has no writer's line to replace"
+    }
+    set channel [open $file w]
+    puts $channel [string trimright "$opening Written by make views (flow/views.tcl) from the routed layout. $closing"]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+}
+
 # Constraint files without their set_driving_cell lines. write_timing_model
 # would count the driving cell of the clock port into every arc, and the top
 # level adds its own drivers.
@@ -215,6 +231,7 @@ if {$view_step eq "abstract"} {
     set_propagated_clock [all_clocks]
     report_checks -path_delay max -group_path_count 1 -digits 1
     write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $view_dir/${design_top}_$corner.lib
+    restamp $view_dir/${design_top}_$corner.lib "/*" "*/"
 } else {
     # CONSTRAINTS
     # Each mode as sign-off times it, at the slow corner with its drivers,
@@ -233,4 +250,5 @@ if {$view_step eq "abstract"} {
     read_sdc [dict get $mode_files $mode]
     set_propagated_clock [all_clocks]
     write_sdc -digits 6 $view_dir/${design_top}_$mode.sdc
+    restamp $view_dir/${design_top}_$mode.sdc "#" ""
 }
