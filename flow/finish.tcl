@@ -51,3 +51,7 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report_dir/6_final_hold_paths.rpt
 report_design_area
+
+# The scan enable network last, with the case lifted, as sign-off sees it.
+lift_scan_enable_case
+report_limit_violations "final, scan_en free"

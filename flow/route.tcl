@@ -31,6 +31,14 @@ if {$route_step eq "global"} {
     report_scene_slack "global route, before repair" $report_dir/4_groute_slack_routed.rpt
     report_limit_violations "global route, before repair"
 
+    # SCAN ENABLE REPAIR
+    lift_scan_enable_case
+    report_limit_violations "global route, scan_en free"
+    global_route -start_incremental
+    repair_design
+    global_route -end_incremental
+    read_mode_constraints_on {estimate_parasitics -global_routing}
+
     # REPAIR
     global_route -start_incremental
     repair_design

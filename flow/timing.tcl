@@ -189,6 +189,23 @@ proc report_limit_violations {stage} {
     puts "$stage limits: $slews slew, $loads capacitance and $fanouts fanout violations"
 }
 
+# SCAN ENABLE CASE
+# scan_en is held by case analysis in both modes, so the timer gives the
+# scan enable network no slew, and neither repair nor the limit reports see
+# it. In run R13 a branch that placement had rebuffered drove 23 clock-gate
+# enables at 382 ps, where the limit is 320 and sign-off saw it. This lifts
+# the case in every scene, until the constraints are read again.
+proc lift_scan_enable_case {} {
+    global timing_modes
+    foreach {mode file} $timing_modes {
+        foreach corner {slow fast} {
+            set_scene ${mode}_$corner
+            unset_case_analysis [get_ports scan_en]
+        }
+    }
+    set_scene [lindex $timing_modes 0]_slow
+}
+
 # SCAN ENABLE TREE
 # The buffers of the tree, found from the port down.
 proc scan_enable_buffers {} {
