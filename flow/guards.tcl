@@ -33,7 +33,12 @@ proc read_constraints {file} {
     if {$code} {
         return -options $options $result
     }
+    # The constraints' first arrival query times the design, and the reader
+    # of the parasitics then warns of a net whose loads its extraction does
+    # not join (STA-3192), as on a layout edited after extraction. That
+    # warning is not about the constraints.
     set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $text]
+    set warnings [lsearch -all -inline -not -regexp $warnings {^\[WARNING STA-3192\]}]
     if {[llength $warnings]} {
         error "constraint matches nothing: $file, [lindex $warnings 0][and_more $warnings]"
     }
