@@ -6,7 +6,7 @@ ps, hold at the corner named, area is standard-cell and SRAM area from
 synthesis or placement in um2. A dash is a figure that the stage does not
 give.
 
-``runs/signoff.csv`` holds the figures of run R10. The sign-off command
+``runs/signoff.csv`` holds the figures of run R13. The sign-off command
 writes it when run with ``--record``, and compares later runs with it.
 
 .. list-table::
@@ -142,3 +142,23 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router)
      - 19,273
      - port reference, scan order, SRAM clocks
+   * - R13
+     - 1a00052
+     - whole sign-off run, closing
+     - +15.4
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0
+     - 19,072
+     - closing run
+   * - R14
+     - 932cf9b
+     - sign-off electrical, slack, ir, routing, drc
+     - +16.8
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0
+     - \-
+     - scan enable slew

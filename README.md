@@ -11,85 +11,121 @@ mask against slice credits. A monitor counts the slices' hit and miss
 reports per partition and throttles best-effort partitions at every ingress
 port. The block is laid out flat as one level, `fibrolite_xbar`.
 
-<img src="runs/placed.png" alt="Placed layout" width="300">
+<img src="runs/routed.png" alt="Routed layout" width="300">
 
-Placed layout of run R10: the SRAM columns at the west, the allocator
-cluster at the centre, egress at the east and the keep-out at the south-east.
+Routed layout of run R13: the SRAM columns at the west, the allocator
+cluster at the centre, egress at the east and the keep-out at the
+south-east, crossed only by M6 and M7.
 
 The RTL is frozen at commit 0243d33 (run R09). From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. None has been made since.
 
 ## Targets and results
 
-Figures are from the whole sign-off run R10 on commit 9584ffe (the frozen RTL
-with the M8 power grid) and from `make signoff`'s own checks on the same
-layout, unless a row names run R09 (commit 0243d33, the frozen RTL with the
-earlier grid). The design is not signed off.
+The figures below are from the closing run R13 on commit 1a00052, the
+whole sign-off command with `make signoff`'s own checks on the same layout,
+built from an empty build folder. It ended SIGNOFF FAIL on one group,
+electrical (23 clock-gate enables at 382 ps of slew against 320). The fix,
+commit 932cf9b, passes electrical, slack, ir, routing and drc on its layout
+(run R14), but no whole run has been made of it. **The design is not signed
+off**, and release 1.0 has not been made.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Throughput, every port to its own slice | 8 requests a cycle | 8 | met |
 | Idle latency | at most 10 cycles | 8 | met |
 | Report to last grant of a throttled partition | at most 8 cycles | 3 | met |
-| Coverage of lines and branches | 90% | 100% and 100%, judged in CI | met |
+| Coverage of lines and branches | 90% | 100% and 100% | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 100% and 100% | met |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps with 30 ps uncertainty | +7.1 ps setup | met |
-| Hold at SS and FF | 10 ps uncertainty | +17.0 ps at SS, -2.3 ps at FF on 29 input registers of ports 6 and 7; +2.3 ps at FF after the hold margin change (R11, slack check only) | open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps with 30 ps uncertainty | +15.4 ps setup (allocator loop) | met |
+| Hold at SS and FF, both modes | 10 ps uncertainty | +26.3 ps at SS, +7.5 ps at FF | met |
 | Management clock and port budgets | 5 ns, 2.5 ns, the port delays | slack, sdc and clocks groups pass | met |
-| Clock skew, port skew, clock slew (TT) | sign-off limits | 37.7 ps, 18.7 ps, 26.2 ps | met |
-| Scan shift mode | 100 MHz | +524 ps setup at SS, hold as in func | met in setup, open in hold |
-| Cells | about 50,000 (45,000 to 55,000) | 87,712 synthesized, 102,642 placed | missed |
-| Outline | 1.5 times taller than wide, 46% | 171.61 x 257.31 um (44,158 um2), 46.0% at the floorplan, 49.5% routed | met |
+| Port skew at SS, clock slew at TT | 45.5 ps, 60 ps | 19.7 ps, 27.7 ps | met |
+| Scan shift mode | 100 MHz | +533 ps setup at SS, hold as in func | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 23 clock-gate enables at 382 ps against 320 (fixed in R14, no whole run) | open |
+| Cells | about 50,000 (45,000 to 55,000) | 87,712 synthesized, 99,274 placed | missed |
+| Outline | 1.5 times taller than wide, 46% | 171.61 x 257.31 um (44,158 um2, goal 44,160), 46.0% at the floorplan, 48.9% routed | met |
 | Keep-out, pin sides, SRAM columns, 16 scan chains | as planned | floorplan and scan check on the routed DEF, scan shift of the routed netlist | met |
-| SLVT share | at most 35% of cells | 3.8% | met |
-| Static IR drop, bump feed, 2.5 mW a SRAM | 2% a rail | VDD 1.37%, VSS 2.24% | open |
-| Layer RC before routing against extraction, nets over 20 um | 10% median, 25% for nine in ten | -3.1% and 18.1% on 6,414 nets | met |
-| Stage setup margins | written, no global-route escape | 200, 60 and 10 ps written, 0 escapes | met |
-| SRAM clock against its registers (own check) | within 30 ps of their mean | 21.3 ps (40.0 ps in R09) | met here |
-| Router and DRC deck | no marker, no rule beyond stock blocks' | router 0; deck 425 V6 spacing markers in the SRAM stacks | open |
+| SLVT share | at most 35% of cells | 6.3% | met |
+| Static IR drop, bump feed, 2.5 mW a SRAM | 2% a rail | VDD 1.00%, VSS 1.89% (13.2 mV) | met |
+| Layer RC before routing against extraction, nets over 20 um | 10% median, 25% for nine in ten | -4.0% and 18.6% | met |
+| Stage setup margins | written, no global-route escape | 200, 60 and 10 ps written, 0 escapes (2.3 ps needed at global route) | met |
+| SRAM clock against its registers (own check) | within 30 ps of their mean | 7.7 ps | met |
+| Router and DRC deck | no marker, no rule beyond stock blocks' | router 0, deck 0 (94 of 468 windows) | met |
 | LVS, equivalence, gate-level simulation, crossings | pass | pass | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (hold), ir, drc | open |
+| Hand-off views | rebuilt views equal the committed ones | rebuilt check 6 of 6, own view check 0 faults | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical | open |
 
 ## Closed and open
 
 Closed:
 
-- the specification, the plan with its review table (R1 to R19) and the
-  integration notes
+- the specification, the plan with its review table (R1 to R22), the
+  delivered flow (`doc/flow.rst`) and the integration notes
 - the full-size RTL, frozen at commit 0243d33, and its testbench of 12 runs
-  with full coverage and every drawn mutant caught
+  with full coverage and every drawn mutant caught; CI also drives all 128
+  monitor counters to saturation in the simulator
 - constraints for both modes, synthesis, and the flow to GDS with its
-  guards, the fitted layer RC table and the written stage margins
+  guards, the fitted layer RC table, the written stage margins and a hold
+  margin derived from measured flow-to-sign-off differences
+- hold at FF (the port reference is found per corner on annotated wires),
+  the VSS drop at the west edge and at the SRAM halos, the V6 spacing of the
+  SRAM stacks and the SRAM clock arrival, each at its cause (runs R12 and
+  R13)
+- hold buffers down from 8,948 to 2,863 by the scan chain reorder and the
+  derived margin (`make report-hold` gives them by class)
+- the hand-off views, `make views` and their check
 - `make signoff`, with the whole sign-off command and the project's own
   checks on the routed layout, each seen failing on a bad case
-- whole sign-off runs on three layouts (R06, R09, R10), recorded in `runs/`
-  with the figures of R10 in `runs/signoff.csv`
 
 Open, each in `signoff/pending` with its figure:
 
-- hold at FF on the input registers of ports 6 and 7 (-2.3 ps in R10). The
-  flow's hold margin is now 12 ps and the slack check passes on that layout
-  (R11), but no whole run has been made of commit a6366c1
-- the VSS drop with the bump feed (2.24%), at the west edge where the first
-  VSS strap is left out next to the ring
-- the V6 spacing of the SRAM stacks' via arrays (425 markers)
-- the size, far above the customer's estimate, and the locked planned size
-  of 100,000 cells, which misstates the requirements
+- slew on 23 clock-gate enables (382 ps against 320) in R13. Commit 932cf9b
+  repairs the scan enable network with its case analysis lifted, and its
+  layout passes electrical, slack, ir, routing and drc (R14); a whole run
+  must confirm it, and the views committed are those of that layout
+- the size, far above the customer's estimate (`cells-estimate`)
+- `signoff run --release` and release 1.0, which wait for a whole run that
+  passes
 
 Known weaknesses:
 
-- The SRAM clocks arrive 15 to 40 ps after their registers, and the figure
-  moves by about 20 ps from one placement to the next (R09, R10).
 - The SRAM views are typical only, so every figure on an SRAM path, power
   and IR drop included, is an estimate.
-- The saturation run drives only 5 of the 128 counters to their limit, and
-  the bench matches management reads within a window of cycles.
+- The sign-off command's bench saturates 5 of the 128 monitor counters,
+  because all 128 take about 114 s in its simulator; `make saturation`
+  covers all of them in CI instead. The bench matches management reads
+  within a window of cycles.
+- The static VSS drop has 0.8 mV of margin (13.2 mV against 14.0).
+- The DRC deck ran on a fifth of the die's windows in each run (two draws on
+  the present stacks).
 - The placement density of 0.80 comes from a single-seed trial (R02).
-- The DRC deck ran on about a fifth of the die's windows in each run.
-- The hand-off LEF and Liberty views are not built yet.
+- The largest class of hold buffers is now the input ports, whose registers
+  sit on leaves about 20 ps after the mean clock arrival.
 
 The design is not signed off.
+
+## Hand-off views
+
+`make views` builds the views from the routed layout in the build folder,
+and `make check-views` holds them against the layout and the sign-off run.
+The LEF, Liberty and SDC files are committed under `views/`, and the
+sign-off command checks that they equal the ones just built. The GDS, the
+netlists and the SPEF files are rebuilt by `make views` and never committed,
+since the repository holds no netlist, GDS or SPEF.
+
+| View | File | Contents |
+|---|---|---|
+| LEF | `views/fibrolite_xbar.lef` | outline, every pin on its edge and layer, VDD and VSS on the M9 straps and the M8 ring, M1 to M7 closed over the die and the keep-out |
+| Liberty | `views/fibrolite_xbar_{SS,TT,FF}.lib` | timing models, each from a session with that corner alone and constraints without `set_driving_cell` |
+| SDC | `views/fibrolite_xbar_{func,shift}.sdc` | each mode as timed at sign-off, port budgets resolved on this layout |
+| GDS | `build/views/fibrolite_xbar.gds` | the merged, filled layout, the SRAM as a black box |
+| netlist | `build/views/fibrolite_xbar.v`, `fibrolite_xbar_physical.v` | the routed Verilog without and with the physical-only cells |
+| SPEF | `build/views/fibrolite_xbar_{SS,TT,FF}.spef` | the routed layout's extraction, one a corner |
+
+The integration notes (`doc/integration.rst`) give the pin map, port timing,
+clocks, scan chains, resets, feed points and keep-out for the top level.
 
 ## Using it
 
@@ -100,31 +136,37 @@ command is
 
     make ci
 
-which runs the sign-off command's function groups (design, bench, coverage,
-mutants, goals), the flow through placement with its guards, the floorplan
-and scan checks, the scan shift, reset X and Vt checks with their bad cases,
-the early constraint check on the placed DEF and the equivalence proof of
-the placed netlist. It took about 15 minutes on 15 cores for commit a6366c1.
-Coverage is judged in the bench step, at 90% of lines and branches or more.
+which runs the sign-off command's function groups (lock, design, bench,
+coverage, mutants), the full saturation of all 128 monitor counters in the
+simulator, the flow through placement with its guards, the floorplan and
+scan checks, the scan shift, reset X and Vt checks with their bad cases, the
+early constraint check on the placed DEF and the equivalence proof of the
+placed netlist. It took about 14 minutes for commit 1a00052.
 
 `make place` builds the layout through placement in `build/`, and `make gds`
-carries it through the clock tree, routing and fill to GDS (about 6 minutes
-with 8 threads). `make signoff` rebuilds what changed up to GDS and then
-runs the whole sign-off command (about 100 minutes with 4 jobs), the
-floorplan and scan check, scan shift and reset X simulations of the routed
-netlist, the Vt mix, the SRAM clock check, the layer RC and stage margin
-checks, and the bad cases of the routed-layout checks. `make layer-rc`
-refits the RC table to a routed run and its sign-off extraction.
+carries it through the clock tree, routing and fill to GDS (about 16
+minutes with 8 threads from an empty build folder, synthesis included).
+`make views` builds the hand-off views. `make signoff` rebuilds what changed
+up to GDS, builds the views, and runs the whole sign-off command (about
+110 minutes with 4 jobs) and then the project's own checks on
+the routed layout: the floorplan and scan check, scan shift and reset X
+simulations of the routed netlist, the Vt mix, the SRAM clock check, the
+layer RC and stage margin checks, the view check, the hold buffer report and
+the bad cases of the routed-layout checks. `make signoff
+SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make layer-rc` refits the
+RC table to a routed run and its sign-off extraction, and `make
+picture-routed` draws the routed block.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, and the SRAM model |
 | `tb/` | the testbench and the reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | technology set-up, layer RC table and the place-and-route stages |
+| `flow/` | technology set-up, layer RC table, the place-and-route stages and the views |
 | `tools/` | tool commands, the synthesis script and tool notes |
-| `scripts/` | the project's own checks, CI and sign-off steps |
+| `scripts/` | the project's own checks, reports, CI and sign-off steps |
 | `tests/` | bad cases that each own check must catch |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
-| `doc/` | plan, interface specification, review table, integration notes |
-| `runs/` | run table, run records and the recorded sign-off figures |
+| `views/` | the committed hand-off views |
+| `doc/` | plan, interface specification, review table, delivered flow, integration notes |
+| `runs/` | run table, run records, the recorded sign-off figures and the layout picture |
