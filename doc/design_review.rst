@@ -9,9 +9,9 @@ flow run named in the last column.
 
 A second review of the plan, made by reading it against the requirements
 once the RTL stood, found R15 to R19. R19 was already handled by the
-specification and is kept with the run that now shows it. R20 and later
+specification and is kept with the run that now shows it. R20 to R25
 came from the sign-off runs of the routed block and changed the plan's
-clock tree, hold margin and power grid.
+clock tree, hold margin, power grid and scan enable repair.
 
 Severity is high where a target or a function failed, medium where the
 design worked only with a fix that the plan did not state, and low where a
@@ -236,6 +236,7 @@ figure or rule was wrong but no target failed.
        difference on runs R10 and R11 (3.9 ps) plus 2 ps (plan, "Clock tree
        and hold").
      - run R12 (sign-off slack, hold +5.0 ps at FF) and the closing run R13
+       (+7.5 ps at FF)
    * - R21
      - Each SRAM's clock hung on the parent of the nearest register's leaf,
        which sits one or two levels above the registers, so the SRAM clocks
@@ -256,6 +257,33 @@ figure or rule was wrong but no target failed.
        flip-flops together (2,798 crossings).
      - the hold buffer report of runs R12 and R13, and the scan shift
        simulation of the routed netlist
+   * - R23
+     - With the bump feed, VSS dropped 2.24% at the west edge, where the grid
+       generator leaves out the first VSS strap beside the ring (run R10),
+       and then 2.18% at the SRAM halos, where it leaves 347 rail ends
+       under a strap without their stack.
+     - high
+     - A narrow VSS strap at the west edge, the missing rail stacks copied
+       from their neighbours, and stacks along the rails that end at a
+       halo (plan, "Power").
+     - run R13 (VDD 1.00%, VSS 1.89%) and run R14
+   * - R24
+     - The SRAM stacks' V6 cuts stood 34 nm apart against the deck's 45
+       (425 markers in run R10).
+     - high
+     - A cut pitch of 0.078 um for the SRAM stacks, with the added V5 cuts
+       laid from the pads.
+     - run R13 (no marker), a second draw of windows on the same stacks,
+       and run R14
+   * - R25
+     - scan_en is held by case analysis in both modes, so the flow saw no
+       slew on its network, and 23 clock-gate enables of the monitor came
+       to 382 ps against 320 in run R13.
+     - medium
+     - Global route repairs the scan enable network with the case lifted,
+       and the final stage reports its limits that way.
+     - run R14 (electrical, slack, ir, routing and drc only); a whole run
+       is still to come
 
 The following were recomputed and found sound:
 

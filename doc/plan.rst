@@ -585,6 +585,8 @@ from one placement to the next, because that parent can sit one or two
 levels above the registers. Chosen by arrival, the 16 pins came within -1.5
 to +2.4 ps of their registers' mean on the placement of run R10 and within
 -0.7 to +8.0 ps on the placement of run R09, after the clock tree stage.
+On the routed layout of run R13 the SRAM clock check gave 7.7 ps at most,
+over both corners.
 
 The scan chains are stitched by location before the tree exists, so a
 shift step often joins two registers on different clock nets, whose
@@ -609,7 +611,8 @@ of failing, the flow's final timing with the corrected reference read at
 most 3.9 ps more hold than sign-off on the layout of run R10 and 2.9 ps on
 that of run R11 (the 99th percentiles were 2.0 and 1.9 ps). We add 2 ps for
 the change from one layout to the next, so the margin is 6 ps at every
-scene, for the repairs after the tree and after global routing.
+scene, for the repairs after the tree and after global routing. Run R13
+closed hold at +7.5 ps at FF and +26.3 ps at SS with it.
 
 Floorplan
 ---------
@@ -732,6 +735,25 @@ east to west. The grid generator cannot build them, because its rail stacks
 do not pass an M8 strap layer, so the grid script draws them after it. The
 chip's own drop down to the bumps adds to ours, so the block keeps to its
 2% share.
+
+Three more details of the grid came from the sign-off runs:
+
+* The generator leaves out a 1.7 um strap that would stand less than 1 um
+  off the ring, which is the pattern's first VSS strap at the west edge.
+  A 0.45 um VSS strap stands there instead, between the ring and the first
+  VDD strap. The west edge had dropped 15.7 mV on VSS in run R10.
+* The generator also leaves out the stack of a rail that ends under a strap
+  of its net, as at the SRAM halos, without a warning (347 rails). The grid
+  script gives each a copy of the nearest rail's stack, and adds stacks
+  every 0.9 um within one strap pitch of every rail end at a halo, since
+  those rails are fed from one side only and the SRAM clock buffers sit
+  there. VSS then dropped 1.89% (13.2 mV) in run R13, against 2.18% on the
+  trial before.
+* The SRAM stacks take a cut pitch of 0.078 um, which puts the V6 and V7
+  cuts 46 nm apart against the deck's 45, and the V5 cuts that the script
+  adds are laid from the overlap of each stack's M5 and M6 pads. With the
+  generator's own pitch the V6 cuts stood 34 nm apart (425 deck markers in
+  run R10, none in run R13).
 
 Layers and threshold voltages
 -----------------------------

@@ -61,7 +61,7 @@ off**, and release 1.0 has not been made.
 
 Closed:
 
-- the specification, the plan with its review table (R1 to R22), the
+- the specification, the plan with its review table (R1 to R25), the
   delivered flow (`doc/flow.rst`) and the integration notes
 - the full-size RTL, frozen at commit 0243d33, and its testbench of 12 runs
   with full coverage and every drawn mutant caught; CI also drives all 128
