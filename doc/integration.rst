@@ -11,10 +11,13 @@ of 171.61 x 257.31 um (44,158 um\ :sup:`2`), fixed at RTL freeze (commit
 chip's thermal sensor and process monitor.
 
 The ports, formats, protocols and registers are given in the interface
-specification. Unless a figure names run R11, it comes from the whole
-sign-off run R10 (commit 9584ffe), whose verdict was SIGNOFF FAIL on hold at
-FF, the VSS drop and the V6 spacing of the SRAM stacks. The design is not
-signed off.
+specification. Unless a figure names another run, it comes from the closing
+run R13 (commit 1a00052), the whole sign-off command on a layout built from
+an empty build folder. R13 ended SIGNOFF FAIL on electrical alone, because
+23 clock-gate enables of the monitor reached 382 ps of slew at SS against a
+limit of 320 ps. Commit 932cf9b repairs them, and its layout passed the
+electrical, slack, ir, routing and drc groups (run R14), but no whole run
+has been made of it. The design is not signed off.
 
 Clocks
 ------
@@ -30,17 +33,17 @@ Clocks
    * - ``clk``
      - 909 ps
      - 10 ns
-     - the core and every link port, 25,166 flip-flops (R10) and the 16
+     - the core and every link port, 25,166 flip-flops (R13) and the 16
        SRAM clock pins
    * - ``mgmt_clk``
      - 5 ns
      - 10 ns
-     - the management port, 31 flip-flops (R10), asynchronous to ``clk``
+     - the management port, 31 flip-flops (R13), asynchronous to ``clk``
 
 The insertion delay is the mean arrival of the clock at the block's
 registers, counted from the clock pin. Every port budget counts from it.
 
-.. list-table:: Insertion delay, run R10
+.. list-table:: Insertion delay, run R13
    :header-rows: 1
 
    * - Clock
@@ -48,17 +51,17 @@ registers, counted from the clock pin. Every port budget counts from it.
      - TT
      - FF
    * - ``clk``
-     - 295.0 ps
-     - 215.8 ps
-     - 170.8 ps
+     - 287.4 ps
+     - 209.6 ps
+     - 165.8 ps
    * - ``mgmt_clk``
-     - 41.3 ps
-     - 30.5 ps
-     - 24.3 ps
+     - 59.5 ps
+     - 44.1 ps
+     - 35.2 ps
 
-In the same run the clock skew was 37.7 ps, the skew of the ``clk`` port
-registers 18.7 ps at SS against a limit of 45.5 ps, and the worst clock slew
-26.2 ps at TT against 60 ps. Both clock pins are single M5 pins on the north
+In the same run the clock skew was 38.5 ps, the skew of the ``clk`` port
+registers 19.7 ps at SS against a limit of 45.5 ps, and the worst clock slew
+27.7 ps at TT against 60 ps. Both clock pins are single M5 pins on the north
 edge.
 
 Resets
@@ -111,75 +114,132 @@ constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on
 every output.
 
 The table gives the worst slack of the paths into or out of each port group
-at sign-off, setup at SS and hold at FF. Run R11 is the layout of commit
-a6366c1, with the flow's hold margin raised from 5 to 12 ps, and only its
-slack, electrical, routing and placement groups were run.
+at sign-off in run R13, setup at SS and hold at FF.
 
-.. list-table:: Port budgets and sign-off slack, func mode (ps)
+.. list-table:: Port budgets and sign-off slack, func mode, run R13 (ps)
    :header-rows: 1
-   :widths: 30 10 12 12 12 12 12
+   :widths: 40 12 12 18 18
 
    * - Ports
      - Clock
      - Budget
-     - Setup R10
-     - Setup R11
-     - Hold R10
-     - Hold R11
+     - Setup
+     - Hold
    * - ``ingress<p>_valid``, ``_hp``, ``_request``
      - ``clk``
      - 500 in
-     - +80.9
-     - +31.3
-     - -2.3
-     - +2.3
+     - +39.7
+     - +13.6
    * - ``ingress<p>_credit_hp``, ``_credit_be``
      - ``clk``
      - 450 out
-     - +222.8
-     - +223.4
-     - +49.6
-     - +50.1
+     - +214.6
+     - +49.0
    * - ``egress<s>_valid``, ``_flit``
      - ``clk``
      - 360 out
-     - +200.4
-     - +186.9
-     - +47.6
-     - +46.3
+     - +165.2
+     - +45.4
    * - ``egress<s>_credit``, ``report<s>_valid``, ``_hit``, ``_partition``
      - ``clk``
      - 410 in
-     - +138.7
-     - +136.3
-     - +6.1
-     - +11.9
+     - +94.5
+     - +20.0
    * - ``mgmt_req_valid``, ``_addr``, ``mgmt_rsp_ready``
      - ``mgmt_clk``
      - 2,500 in
-     - +2,233.6
-     - +2,224.5
-     - +6.3
-     - +12.7
+     - +2,225.1
+     - +7.5
    * - ``mgmt_req_ready``, ``mgmt_rsp_valid``, ``_data``
      - ``mgmt_clk``
      - 2,500 out
-     - +2,256.4
-     - +2,256.7
-     - +58.7
-     - +58.7
+     - +2,255.2
+     - +55.9
 
-The ingress input registers of ports 6 and 7 missed hold at FF in R10 by up
-to 2.3 ps on 29 endpoints, and passed with +2.3 ps in R11. In R11 the
-ingress inputs' setup slack fell from +80.9 to +31.3 ps, on port 4 instead
-of port 5, while the hold cells between the ingress pins and their first
-logic went from 1,004 to 930. The cause has not been looked into.
+The worst hold of the block in R13 is on the management address inputs
+(``mgmt_req_addr[2]``). The ingress input registers of ports 6 and 7, which
+missed hold at FF by 2.3 ps in run R10, now pass, because the flow finds the
+port reference register on annotated wires for each corner (run R12). The
+ingress inputs' setup slack is +39.7 ps in R13 (port 6) against +80.9 ps in
+R10. The fall was first seen in run R11, and its cause has not been looked
+into.
 
 The arcs of the Liberty views count from the clock pin, so they include the
-insertion delay.
+insertion delay. The table gives the worst pin of each group in the
+committed views, which are built from the layout of run R14 (see Hand-off
+views). Each value is read at 20 ps of transition on the clock pin and on
+the data pin, and at 5 fF on an output. The latest clock-to-output arc is
+the one for setup at the top level, and the earliest the one for hold.
 
-*To be filled from the views:* the Liberty arcs of each port group at SS, TT
-and FF (setup and hold of the inputs, clock to output of the outputs).
+.. list-table:: Liberty arcs of the port groups, views of run R14 (ps)
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - Ports
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``ingress<p>_valid``, ``_hp``, ``_request``
+     - setup
+     - 74.6
+     - 30.2
+     - 9.7
+   * -
+     - hold
+     - 168.0
+     - 131.9
+     - 113.1
+   * - ``ingress<p>_credit_hp``, ``_credit_be``
+     - clock to output, latest
+     - 473.7
+     - 333.2
+     - 255.3
+   * -
+     - clock to output, earliest
+     - 382.2
+     - 275.8
+     - 213.2
+   * - ``egress<s>_valid``, ``_flit``
+     - clock to output, latest
+     - 597.0
+     - 414.0
+     - 308.9
+   * -
+     - clock to output, earliest
+     - 373.7
+     - 270.7
+     - 209.7
+   * - ``egress<s>_credit``, ``report<s>_valid``, ``_hit``, ``_partition``
+     - setup
+     - 91.9
+     - 44.1
+     - 19.5
+   * -
+     - hold
+     - 173.9
+     - 132.4
+     - 108.7
+   * - ``mgmt_req_valid``, ``_addr``, ``mgmt_rsp_ready``
+     - setup
+     - 186.7
+     - 118.5
+     - 84.5
+   * -
+     - hold
+     - 11.2
+     - 13.5
+     - 11.8
+   * - ``mgmt_req_ready``, ``mgmt_rsp_valid``, ``_data``
+     - clock to output, latest
+     - 267.3
+     - 180.3
+     - 131.0
+   * -
+     - clock to output, earliest
+     - 199.9
+     - 139.4
+     - 104.6
 
 ``rst_n`` and ``mgmt_rst_n`` are bounded to one core period (909 ps) with no
 hold check. The scan ports are timed in both modes (see Scan).
@@ -220,14 +280,14 @@ Pin map
 Signal pins stand on three edges. The west and east pins are on M4, the
 north pins on M5, and the south edge has none. The port bands below are the
 regions that the floorplan gives each group, in die coordinates, and the
-last column gives where the pins were placed in run R10.
+last column gives where the pins were placed in run R13.
 
 .. list-table:: West edge, 472 pins on M4, 59 a port
    :header-rows: 1
 
    * - Pins
      - Band y (um)
-     - Placed y in R10 (um)
+     - Placed y in R13 (um)
    * - ``ingress0_*``
      - 225.15 to 257.31
      - 225.23 to 231.85
@@ -258,7 +318,7 @@ last column gives where the pins were placed in run R10.
 
    * - Pins
      - Band y (um)
-     - Placed y in R10 (um)
+     - Placed y in R13 (um)
    * - ``egress0_*``, ``report0_*``
      - 231.59 to 257.31
      - 231.66 to 239.15
@@ -270,7 +330,7 @@ last column gives where the pins were placed in run R10.
      - 180.20 to 187.69
    * - ``egress3_*``, ``report3_*``
      - 154.44 to 180.16
-     - 154.00 to 180.11
+     - 154.48 to 180.11
    * - ``egress4_*``, ``report4_*``
      - 128.72 to 154.44
      - 128.75 to 154.38
@@ -290,7 +350,7 @@ last column gives where the pins were placed in run R10.
 
    * - Pins
      - Region x (um)
-     - Placed x in R10 (um)
+     - Placed x in R13 (um)
    * - ``clk``, ``rst_n``, ``scan_en``
      - 79.81 to 91.81
      - 79.88, 82.19, 79.98
@@ -309,7 +369,7 @@ Keep-out
 The keep-out is the rectangle from (85.81, 0) to (171.61, 51.57) um, 85.81 x
 51.57 um or 10.0% of the die. The block has no row, cell or tap there and
 no routing below M6, and no pin on the east edge beside it. The block's M6
-and M7 signals and its M8 and M9 grid cross it, and run R10 had 145 M6 and 70
+and M7 signals and its M8 and M9 grid cross it, and run R13 had 65 M6 and 65
 M7 wire segments and the grid's straps over it.
 
 The LEF closes M1 to M7 over the whole die, the keep-out included. M1 to M5
@@ -350,7 +410,7 @@ drop is shared out between them. The block's share is 2% of each rail
 (14 mV at 0.7 V), from the bump pads down to the cell rails. The chip must
 keep its own drop down to the bumps within the rest of its limit.
 
-.. list-table:: Static drop with the bump feed, run R10
+.. list-table:: Static drop with the bump feed, run R13
    :header-rows: 1
 
    * - Rail
@@ -358,19 +418,19 @@ keep its own drop down to the bumps within the rest of its limit.
      - Block's share
      - Peak
    * - VDD
-     - 1.37% (9.6 mV)
+     - 1.00% (7.0 mV)
      - 2%
-     - beside an SRAM clock buffer at (18.47, 251.91) um
+     - on the SRAM of port 3, at (33.60, 144.38) um
    * - VSS
-     - 2.24% (15.7 mV)
+     - 1.89% (13.2 mV)
      - 2%
-     - at the west edge of the core, (1.65, 50.76) um
+     - beside a ``clk`` tree buffer near the west edge, at (15.93, 69.12) um
 
-VSS takes more than its share. The grid generator leaves out the first VSS
-strap at the west edge next to the ring, and a change of the grid there is
-being made. The drop assumes 2.5 mW for each SRAM, whose timing and power
-views are typical only, so every SRAM figure is an estimate. The power at TT
-on the workload run was 99.1 mW (R10).
+VSS has only 0.8 mV left of its share. The grid generator leaves out the
+first VSS strap at the west edge next to the ring, so the grid has a narrow
+VSS strap of its own there. The drop assumes 2.5 mW for each SRAM, whose
+timing and power views are typical only, so every SRAM figure is an
+estimate. The power at TT on the workload run was 98.9 mW (R13).
 
 Scan
 ----
@@ -385,10 +445,10 @@ gate is open, so every flip-flop shifts.
 
 The scan flip-flops have only an inverting output, so data is inverted at
 every stage, and repair may add inverters on a shift path. The table gives
-each chain as the scan shift simulation of the routed netlist of run R10
+each chain as the scan shift simulation of the routed netlist of run R13
 found it.
 
-.. list-table:: Scan chains, run R10
+.. list-table:: Scan chains, run R13
    :header-rows: 1
 
    * - Chain
@@ -481,12 +541,15 @@ The 16 chains hold all 25,197 flip-flops. At 10 ns a core chain loads in
 about 16.8 us.
 
 In the shift mode the scan ports have 4 ns outside the block on each side,
-and R10 left +5.75 ns of setup at SS on the inputs, +5.76 ns on the outputs
-and +4.9 ps of hold at FF (``scan_in[15]``). In the functional mode they
-have 450 ps, and those of chain 15 have 2.5 ns, with +209.9 ps of setup at
-SS and +4.9 ps of hold at FF in R10. ``scan_en`` is held by case analysis in
+and R13 left +5.72 ns of setup at SS on the inputs, +5.76 ns on the outputs
+and +7.9 ps of hold at FF (``scan_in[15]``). In the functional mode they
+have 450 ps, and those of chain 15 have 2.5 ns, with +182.8 ps of setup at
+SS and +7.9 ps of hold at FF in R13. ``scan_en`` is held by case analysis in
 both modes, so the delay of its buffer tree is in no sign-off figure, and
 the tester must allow for it when it switches between shift and capture.
+Its slew is judged, though. In R13 the branch that feeds the monitor's
+clock gates reached 382 ps at SS against 320 ps, and commit 932cf9b
+repairs it (run R14).
 
 Hand-off views
 --------------
@@ -529,5 +592,8 @@ holds no netlist, GDS or SPEF.
 The kit gives only a typical timing view for the SRAM, so every timing
 figure on an SRAM path, in the Liberty views too, is an estimate.
 
-*To be filled from the views:* the commit and run that the views were built
-from.
+The committed views were built by ``make views`` from the layout of run
+R14 (commit 932cf9b), which keeps the placement and clock tree of R13 and
+was routed again after the repair of the scan enable network. The view
+check passed on them with no fault. The figures in the other sections come
+from R13's layout, whose routing differs.
