@@ -235,8 +235,8 @@ figure or rule was wrong but no target failed.
        annotated. The hold margin of 6 ps is the largest remaining
        difference on runs R10 and R11 (3.9 ps) plus 2 ps (plan, "Clock tree
        and hold").
-     - run R12 (sign-off slack, hold +5.0 ps at FF) and the closing run R13
-       (+7.5 ps at FF)
+     - run R12 (sign-off slack, hold +5.0 ps at FF), run R13 and the
+       closing run R15 (+7.5 ps at FF in both)
    * - R21
      - Each SRAM's clock hung on the parent of the nearest register's leaf,
        which sits one or two levels above the registers, so the SRAM clocks
@@ -247,7 +247,8 @@ figure or rule was wrong but no target failed.
      - A buffer for each SRAM clock pin, with its tap net and drive chosen
        by arrival against those registers' mean.
      - the clock tree stage on the placements of runs R09 and R10 (within
-       -0.7 to +8.0 ps), and the SRAM clock check of the closing run R13
+       -0.7 to +8.0 ps), and the SRAM clock check of runs R13 (7.7 ps) and
+       R15 (7.1 ps)
    * - R22
      - Scan chains stitched by location before the tree crossed between
        clock nets at 16,694 shift steps, and hold repair put 7,281 of its
@@ -255,7 +256,7 @@ figure or rule was wrong but no target failed.
      - medium
      - Each chain is reordered after the tree to take one clock net's
        flip-flops together (2,798 crossings).
-     - the hold buffer report of runs R12 and R13, and the scan shift
+     - the hold buffer report of runs R12, R13 and R15, and the scan shift
        simulation of the routed netlist
    * - R23
      - With the bump feed, VSS dropped 2.24% at the west edge, where the grid
@@ -266,15 +267,15 @@ figure or rule was wrong but no target failed.
      - A narrow VSS strap at the west edge, the missing rail stacks copied
        from their neighbours, and stacks along the rails that end at a
        halo (plan, "Power").
-     - run R13 (VDD 1.00%, VSS 1.89%) and run R14
+     - runs R13, R14 and R15 (VDD 1.00%, VSS 1.89% in each)
    * - R24
      - The SRAM stacks' V6 cuts stood 34 nm apart against the deck's 45
        (425 markers in run R10).
      - high
      - A cut pitch of 0.078 um for the SRAM stacks, with the added V5 cuts
        laid from the pads.
-     - run R13 (no marker), a second draw of windows on the same stacks,
-       and run R14
+     - runs R13, R14 and R15 (no marker), and a second draw of windows on
+       the same stacks
    * - R25
      - scan_en is held by case analysis in both modes, so the flow saw no
        slew on its network, and 23 clock-gate enables of the monitor came
@@ -282,8 +283,8 @@ figure or rule was wrong but no target failed.
      - medium
      - Global route repairs the scan enable network with the case lifted,
        and the final stage reports its limits that way.
-     - run R14 (electrical, slack, ir, routing and drc only); a whole run
-       is still to come
+     - run R14 (electrical, slack, ir, routing and drc) and the closing
+       run R15 (no pin over its slew limit)
 
 The following were recomputed and found sound:
 

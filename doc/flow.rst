@@ -6,8 +6,8 @@ with eight ``fakeregfile_128x64`` SRAMs in two columns near the west edge
 and a keep-out in the south-east corner. The flow takes the synthesized
 netlist (about 87,700 cells) through floorplan, placement, clock tree,
 global route, detailed route and fill to GDS. From an empty build folder,
-synthesis included, it takes about 16 minutes with 8 threads (the build of
-run R13). It is written in OpenROAD commands, with odb scripts where no
+synthesis included, it takes about 17 minutes with 8 threads (the build of
+run R15). It is written in OpenROAD commands, with odb scripts where no
 command exists, and it is handed over here for the next block on the same
 kit. The tool notes (*Tools*, section "Steps and versions") name the tool
 that runs each step, and here we speak of synthesis, the router and the
@@ -47,7 +47,7 @@ cell from a list unseen.
 
 All three threshold flavours are open to synthesis and repair. RVT is taken
 where there is slack, LVT where it is short and SLVT on the latest paths.
-SLVT must stay under 35% of the cells, and it came to 6.3% in run R13. The
+SLVT must stay under 35% of the cells, and it came to 6.3% in run R15. The
 RVT flavour also holds the one clock gate that the RTL instantiates.
 
 .. list-table:: Layers
@@ -167,7 +167,7 @@ Physical cells
      - ``TAPCELL_ASAP7_75t_L``
      - a checkerboard with a tap every 50 um in a row, shifted by half
        between rows, so no cell is more than 12.5 um from a tap (the kit
-       allows 30, and sign-off read 12.42 um in R13)
+       allows 30, and sign-off read 12.42 um in R13 and R15)
    * - fill
      - ``DECAPx10``, ``x6``, ``x4``, ``x2``, ``x1``, ``FILLER``,
        ``FILLERxp5``
@@ -280,6 +280,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - R09
      - R10
      - R13
+     - R15
      - Written
    * - placement
      - 194.0
@@ -287,6 +288,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 25.7
      - 45.8
      - 36.1
+     - 34.6
      - 200
    * - clock tree
      - 32.5
@@ -294,6 +296,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 28.9
      - 59.0
      - 9.3
+     - 7.9
      - 60
    * - global route
      - 1.4
@@ -301,6 +304,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 0.4
      - 2.5
      - 2.3
+     - 0.8
      - 10
 
 The R06 figures were taken from that layout's saved stage databases, timed
@@ -316,7 +320,7 @@ since setup repair runs with a margin of 0. They tell how far a stage's
 timing can be trusted, and ``make check-margins`` holds them to the routed
 run. Only the global-route margin is judged. An escape is an endpoint that
 meets the margin at global route and fails sign-off, and none has been seen
-(runs R07, R09, R10 and R13). The placement and clock-tree margins are
+(runs R07, R09, R10, R13 and R15). The placement and clock-tree margins are
 reported beside it.
 
 Hold margin
@@ -336,27 +340,31 @@ every port, which came from the reference. With 5 ps, run R10 missed hold at
 FF by 2.3 ps on 29 input registers. With 12 ps, run R11 passed by 2.3 ps but
 took 8,948 hold buffers. With the reference corrected, the reordered scan
 chains and 6 ps, run R12 passed by 5.0 ps at FF with 3,222. The closing run
-R13 passed hold by 7.5 ps at FF with 2,863 hold buffers (180.9 um\ :sup:`2`).
+R13 passed hold by 7.5 ps at FF with 2,863 hold buffers (180.9 um\ :sup:`2`),
+and the closing run R15 by 7.5 ps with 2,888 (182.5 um\ :sup:`2`).
 
 Correlation record
 ------------------
 
-.. list-table:: Correlation with sign-off, run R13 (commit 1a00052)
+.. list-table:: Correlation with sign-off, closing run R15 (commit 3b6a9e5)
    :header-rows: 1
 
    * - Figure
      - Target
-     - R13
+     - R15
    * - wire capacitance at global route against extraction, median, nets
        over 20 um
      - within 10%
-     - -4.0% (6,398 nets)
+     - -3.7% (6,402 nets)
    * - the same, nine nets in ten
      - within 25%
-     - 18.6%
+     - 18.5%
    * - global-route margin escapes
      - 0
-     - 0 (2.3 ps needed against 10)
+     - 0 (0.8 ps needed against 10)
+
+Both targets were met on the run that said SIGNOFF PASS. The clock nets
+alone read +7.2% at the median and 17.4% for nine in ten.
 
 Stages
 ------
@@ -422,8 +430,8 @@ Notes on the stages:
   of its own beside it, whose tap net (within ``sram_tap_radius``) and drive
   (from ``sram_clock_buffer_sizes``) are chosen by arrival against the mean
   of the registers that exchange data with the SRAM. The plan, section
-  "Clock tree and hold", gives the figures. In run R13 every SRAM clock pin
-  was within 7.7 ps of that mean at both corners.
+  "Clock tree and hold", gives the figures. In run R15 every SRAM clock pin
+  was within 7.1 ps of that mean at both corners (7.7 ps in R13).
 - Once the SRAMs hang on the tree, each scan chain is reordered to take one
   clock net's flip-flops together (``flow/scan_reorder.tcl``), so that few
   shift steps cross between clock nets and need hold buffers.
@@ -687,4 +695,6 @@ so a ``make`` after an edit redoes the edited stage and those after it. A
 change to the RC table or the func constraints also redoes synthesis.
 
 Run only one heavy job at a time on a build folder. The whole sign-off run
-took 108 minutes with 4 jobs in R13, and the project's own checks another 7.
+took 108 minutes with 4 jobs in R13 on an otherwise idle machine, and the
+project's own checks another 7. In R15, beside a CI run and the release
+run, the same took 170 and 10 minutes.

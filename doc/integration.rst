@@ -12,12 +12,9 @@ chip's thermal sensor and process monitor.
 
 The ports, formats, protocols and registers are given in the interface
 specification. Unless a figure names another run, it comes from the closing
-run R13 (commit 1a00052), the whole sign-off command on a layout built from
-an empty build folder. R13 ended SIGNOFF FAIL on electrical alone, because
-23 clock-gate enables of the monitor reached 382 ps of slew at SS against a
-limit of 320 ps. Commit 932cf9b repairs them, and its layout passed the
-electrical, slack, ir, routing and drc groups (run R14), but no whole run
-has been made of it. The design is not signed off.
+run R15 (commit 3b6a9e5), the whole sign-off command on a layout built from
+an empty build folder, which said SIGNOFF PASS. R15's placement and clock
+tree are those of the earlier run R13.
 
 Clocks
 ------
@@ -33,17 +30,17 @@ Clocks
    * - ``clk``
      - 909 ps
      - 10 ns
-     - the core and every link port, 25,166 flip-flops (R13) and the 16
+     - the core and every link port, 25,166 flip-flops and the 16
        SRAM clock pins
    * - ``mgmt_clk``
      - 5 ns
      - 10 ns
-     - the management port, 31 flip-flops (R13), asynchronous to ``clk``
+     - the management port, 31 flip-flops, asynchronous to ``clk``
 
 The insertion delay is the mean arrival of the clock at the block's
 registers, counted from the clock pin. Every port budget counts from it.
 
-.. list-table:: Insertion delay, run R13
+.. list-table:: Insertion delay, run R15
    :header-rows: 1
 
    * - Clock
@@ -51,9 +48,9 @@ registers, counted from the clock pin. Every port budget counts from it.
      - TT
      - FF
    * - ``clk``
-     - 287.4 ps
-     - 209.6 ps
-     - 165.8 ps
+     - 286.1 ps
+     - 208.8 ps
+     - 165.2 ps
    * - ``mgmt_clk``
      - 59.5 ps
      - 44.1 ps
@@ -114,9 +111,9 @@ constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on
 every output.
 
 The table gives the worst slack of the paths into or out of each port group
-at sign-off in run R13, setup at SS and hold at FF.
+at sign-off in run R15, setup at SS and hold at FF.
 
-.. list-table:: Port budgets and sign-off slack, func mode, run R13 (ps)
+.. list-table:: Port budgets and sign-off slack, func mode, run R15 (ps)
    :header-rows: 1
    :widths: 40 12 12 18 18
 
@@ -128,41 +125,41 @@ at sign-off in run R13, setup at SS and hold at FF.
    * - ``ingress<p>_valid``, ``_hp``, ``_request``
      - ``clk``
      - 500 in
-     - +39.7
-     - +13.6
+     - +29.8
+     - +15.0
    * - ``ingress<p>_credit_hp``, ``_credit_be``
      - ``clk``
      - 450 out
-     - +214.6
-     - +49.0
+     - +213.2
+     - +47.7
    * - ``egress<s>_valid``, ``_flit``
      - ``clk``
      - 360 out
-     - +165.2
-     - +45.4
+     - +174.6
+     - +44.2
    * - ``egress<s>_credit``, ``report<s>_valid``, ``_hit``, ``_partition``
      - ``clk``
      - 410 in
-     - +94.5
-     - +20.0
+     - +103.0
+     - +21.1
    * - ``mgmt_req_valid``, ``_addr``, ``mgmt_rsp_ready``
      - ``mgmt_clk``
      - 2,500 in
-     - +2,225.1
+     - +2,225.3
      - +7.5
    * - ``mgmt_req_ready``, ``mgmt_rsp_valid``, ``_data``
      - ``mgmt_clk``
      - 2,500 out
-     - +2,255.2
+     - +2,255.3
      - +55.9
 
-The worst hold of the block in R13 is on the management address inputs
+The worst hold of the block in R15 is on the management address inputs
 (``mgmt_req_addr[2]``). The ingress input registers of ports 6 and 7, which
 missed hold at FF by 2.3 ps in run R10, now pass, because the flow finds the
 port reference register on annotated wires for each corner (run R12). The
-ingress inputs' setup slack is +39.7 ps in R13 (port 6) against +80.9 ps in
-R10. The fall was first seen in run R11, and its cause has not been looked
-into.
+ingress inputs' setup slack is +29.8 ps in R15 (port 6) against +39.7 ps in
+R13 and +80.9 ps in R10. The fall was first seen in run R11, and its cause
+has not been looked into. From R13 to R15 only the routing changed.
 
 The arcs of the Liberty views count from the clock pin, so they include the
 insertion delay. The table gives the worst pin of each group in the
@@ -280,14 +277,14 @@ Pin map
 Signal pins stand on three edges. The west and east pins are on M4, the
 north pins on M5, and the south edge has none. The port bands below are the
 regions that the floorplan gives each group, in die coordinates, and the
-last column gives where the pins were placed in run R13.
+last column gives where the pins were placed in runs R13 and R15.
 
 .. list-table:: West edge, 472 pins on M4, 59 a port
    :header-rows: 1
 
    * - Pins
      - Band y (um)
-     - Placed y in R13 (um)
+     - Placed y in R13 and R15 (um)
    * - ``ingress0_*``
      - 225.15 to 257.31
      - 225.23 to 231.85
@@ -318,7 +315,7 @@ last column gives where the pins were placed in run R13.
 
    * - Pins
      - Band y (um)
-     - Placed y in R13 (um)
+     - Placed y in R13 and R15 (um)
    * - ``egress0_*``, ``report0_*``
      - 231.59 to 257.31
      - 231.66 to 239.15
@@ -350,7 +347,7 @@ last column gives where the pins were placed in run R13.
 
    * - Pins
      - Region x (um)
-     - Placed x in R13 (um)
+     - Placed x in R13 and R15 (um)
    * - ``clk``, ``rst_n``, ``scan_en``
      - 79.81 to 91.81
      - 79.88, 82.19, 79.98
@@ -410,7 +407,7 @@ drop is shared out between them. The block's share is 2% of each rail
 (14 mV at 0.7 V), from the bump pads down to the cell rails. The chip must
 keep its own drop down to the bumps within the rest of its limit.
 
-.. list-table:: Static drop with the bump feed, run R13
+.. list-table:: Static drop with the bump feed, run R15
    :header-rows: 1
 
    * - Rail
@@ -422,15 +419,15 @@ keep its own drop down to the bumps within the rest of its limit.
      - 2%
      - on the SRAM of port 3, at (33.60, 144.38) um
    * - VSS
-     - 1.89% (13.2 mV)
+     - 1.89% (13.3 mV)
      - 2%
      - beside a ``clk`` tree buffer near the west edge, at (15.93, 69.12) um
 
-VSS has only 0.8 mV left of its share. The grid generator leaves out the
+VSS has only 0.7 mV left of its share. The grid generator leaves out the
 first VSS strap at the west edge next to the ring, so the grid has a narrow
 VSS strap of its own there. The drop assumes 2.5 mW for each SRAM, whose
 timing and power views are typical only, so every SRAM figure is an
-estimate. The power at TT on the workload run was 98.9 mW (R13).
+estimate. The power at TT on the workload run was 98.9 mW (R15).
 
 Scan
 ----
@@ -445,10 +442,10 @@ gate is open, so every flip-flop shifts.
 
 The scan flip-flops have only an inverting output, so data is inverted at
 every stage, and repair may add inverters on a shift path. The table gives
-each chain as the scan shift simulation of the routed netlist of run R13
+each chain as the scan shift simulation of the routed netlist of run R15
 found it.
 
-.. list-table:: Scan chains, run R13
+.. list-table:: Scan chains, run R15
    :header-rows: 1
 
    * - Chain
@@ -541,15 +538,15 @@ The 16 chains hold all 25,197 flip-flops. At 10 ns a core chain loads in
 about 16.8 us.
 
 In the shift mode the scan ports have 4 ns outside the block on each side,
-and R13 left +5.72 ns of setup at SS on the inputs, +5.76 ns on the outputs
+and R15 left +5.71 ns of setup at SS on the inputs, +5.76 ns on the outputs
 and +7.9 ps of hold at FF (``scan_in[15]``). In the functional mode they
-have 450 ps, and those of chain 15 have 2.5 ns, with +182.8 ps of setup at
-SS and +7.9 ps of hold at FF in R13. ``scan_en`` is held by case analysis in
+have 450 ps, and those of chain 15 have 2.5 ns, with +171.0 ps of setup at
+SS and +7.9 ps of hold at FF in R15. ``scan_en`` is held by case analysis in
 both modes, so the delay of its buffer tree is in no sign-off figure, and
 the tester must allow for it when it switches between shift and capture.
 Its slew is judged, though. In R13 the branch that feeds the monitor's
-clock gates reached 382 ps at SS against 320 ps, and commit 932cf9b
-repairs it (run R14).
+clock gates reached 382 ps at SS against 320 ps. Commit 932cf9b repairs it,
+and in R15 no pin of the block is over its slew limit.
 
 Hand-off views
 --------------
@@ -594,6 +591,7 @@ figure on an SRAM path, in the Liberty views too, is an estimate.
 
 The committed views were built by ``make views`` from the layout of run
 R14 (commit 932cf9b), which keeps the placement and clock tree of R13 and
-was routed again after the repair of the scan enable network. The view
-check passed on them with no fault. The figures in the other sections come
-from R13's layout, whose routing differs.
+was routed again after the repair of the scan enable network. The closing
+run R15 built the same layout again from an empty build folder, and its
+views equal the committed ones byte for byte. The view check passed on
+them with no fault.

@@ -585,8 +585,8 @@ from one placement to the next, because that parent can sit one or two
 levels above the registers. Chosen by arrival, the 16 pins came within -1.5
 to +2.4 ps of their registers' mean on the placement of run R10 and within
 -0.7 to +8.0 ps on the placement of run R09, after the clock tree stage.
-On the routed layout of run R13 the SRAM clock check gave 7.7 ps at most,
-over both corners.
+On the routed layouts of runs R13 and R15 the SRAM clock check gave 7.7 ps
+and 7.1 ps at most, over both corners.
 
 The scan chains are stitched by location before the tree exists, so a
 shift step often joins two registers on different clock nets, whose
@@ -747,13 +747,13 @@ Three more details of the grid came from the sign-off runs:
   script gives each a copy of the nearest rail's stack, and adds stacks
   every 0.9 um within one strap pitch of every rail end at a halo, since
   those rails are fed from one side only and the SRAM clock buffers sit
-  there. VSS then dropped 1.89% (13.2 mV) in run R13, against 2.18% on the
-  trial before.
+  there. VSS then dropped 1.89% (13.2 mV) in run R13 and 1.89% (13.3 mV) in the
+  closing run R15, against 2.18% on the trial before.
 * The SRAM stacks take a cut pitch of 0.078 um, which puts the V6 and V7
   cuts 46 nm apart against the deck's 45, and the V5 cuts that the script
   adds are laid from the overlap of each stack's M5 and M6 pads. With the
   generator's own pitch the V6 cuts stood 34 nm apart (425 deck markers in
-  run R10, none in run R13).
+  run R10, none in runs R13 and R15).
 
 Layers and threshold voltages
 -----------------------------

@@ -6,7 +6,7 @@ ps, hold at the corner named, area is standard-cell and SRAM area from
 synthesis or placement in um2. A dash is a figure that the stage does not
 give.
 
-``runs/signoff.csv`` holds the figures of run R13. The sign-off command
+``runs/signoff.csv`` holds the figures of run R15. The sign-off command
 writes it when run with ``--record``, and compares later runs with it.
 
 .. list-table::
@@ -144,7 +144,7 @@ writes it when run with ``--record``, and compares later runs with it.
      - port reference, scan order, SRAM clocks
    * - R13
      - 1a00052
-     - whole sign-off run, closing
+     - whole sign-off run, SIGNOFF FAIL
      - +15.4
      - 0
      - +7.5 (FF)
@@ -162,3 +162,13 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0
      - \-
      - scan enable slew
+   * - R15
+     - 3b6a9e5
+     - whole sign-off run, SIGNOFF PASS
+     - +16.8
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0
+     - 19,073
+     - closing run

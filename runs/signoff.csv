@@ -2,16 +2,16 @@ name,figure,value
 fibrolite_xbar,bench_idle_latency_cycles,8
 fibrolite_xbar,bench_requests_per_cycle,8
 fibrolite_xbar,bench_throttle_cycles,3
-fibrolite_xbar,cell_area_um2,16824.7
+fibrolite_xbar,cell_area_um2,16826.2
 fibrolite_xbar,core_area_um2,43235.7
 fibrolite_xbar,die_area_um2,44157.5
 fibrolite_xbar,excepted_endpoints,112
 fibrolite_xbar,exceptions,18
-fibrolite_xbar,hold_slack_ns,0.007541
+fibrolite_xbar,hold_slack_ns,0.00754
 fibrolite_xbar,max_delays_ns,0.909
 fibrolite_xbar,period_ns,0.909
-fibrolite_xbar,power_mw,98.8676
-fibrolite_xbar,setup_slack_ns,0.015392
+fibrolite_xbar,power_mw,98.8652
+fibrolite_xbar,setup_slack_ns,0.016844
 fibrolite_xbar,synth_cells,87712
 fibrolite_xbar,timed_endpoints,105668
-fibrolite_xbar,wire_length_um,571054
+fibrolite_xbar,wire_length_um,571122
