@@ -171,4 +171,4 @@ writes it when run with ``--record``, and compares later runs with it.
      - \-
      - 0
      - 19,073
-     - closing run
+     - closing run and release run

@@ -7,7 +7,12 @@ sign-off jobs. It is the first whole run of the scan enable repair of
 commit 932cf9b (run R14). The flow took 17 minutes to GDS, the sign-off
 command 170 minutes and the project's own checks 10. The sign-off command
 shared the machine with a CI run at its start and with the release run
-below for its last hour, so its time is longer than R13's 108 minutes.
+below for its last 17 minutes, and its clocks group alone took 171
+minutes, against R13's 108 minutes for the whole command.
+
+The cause and fix of each class that R10 failed are in the record of R13,
+and those of the slew on the scan enable network in R14's. R15 adds no
+change to the design or the flow.
 
 The flow repeats exactly at a fixed thread count, and R15 rebuilt the
 layout of R14, which kept R13's placement and clock tree: the views built
@@ -109,6 +114,23 @@ at global route, which changed the routing and so the hold repair that
 follows it. The VSS peak of 13.3 mV lies at the clock buffer
 ``clkbuf_4_12__f_clk`` at (15.93, 69.12) um, between the west SRAM column
 and the west edge, as in R13, and VDD peaks at 6.98 mV on port 3's SRAM.
+
+Release run
+-----------
+
+``signoff run signoff/fibrolite_xbar.toml --release`` then judged the same
+build, with 4 jobs and an output folder of its own, started while the sign-off
+command of R15 was in its last group.
+It ended::
+
+    PASS  exceptions   3 of 3 items passed, 8781 s
+    PASS  clocks       16 of 16 items passed, 8784 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fibrolite_xbar: 30 passed; not applicable: frozen,
+    antenna, levels, faults
+
+Every group of the closing run passed again, and the record group compared
+18 figures with ``runs/signoff.csv`` as R15 wrote it, all within 2%.
 
 Unchecked
 ---------

@@ -13,7 +13,7 @@ port. The block is laid out flat as one level, `fibrolite_xbar`.
 
 <img src="runs/routed.png" alt="Routed layout" width="300">
 
-Routed layout of run R13: the SRAM columns at the west, the allocator
+Routed layout of run R15: the SRAM columns at the west, the allocator
 cluster at the centre, egress at the east and the keep-out at the
 south-east, crossed only by M6 and M7.
 
@@ -23,13 +23,12 @@ commit. None has been made since.
 
 ## Targets and results
 
-The figures below are from the closing run R13 on commit 1a00052, the
+The figures below are from the closing run R15 on commit 3b6a9e5, the
 whole sign-off command with `make signoff`'s own checks on the same layout,
-built from an empty build folder. It ended SIGNOFF FAIL on one group,
-electrical (23 clock-gate enables at 382 ps of slew against 320). The fix,
-commit 932cf9b, passes electrical, slack, ir, routing and drc on its layout
-(run R14), but no whole run has been made of it. **The design is not signed
-off**, and release 1.0 has not been made.
+built from an empty build folder. The sign-off command said **SIGNOFF
+PASS**, and the project's own checks passed, 12 of 12, the layer RC and
+stage margin targets among them (run record R15). This is release 1.0 (see
+Release 1.0 below).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -38,24 +37,25 @@ off**, and release 1.0 has not been made.
 | Report to last grant of a throttled partition | at most 8 cycles | 3 | met |
 | Coverage of lines and branches | 90% | 100% and 100% | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 100% and 100% | met |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps with 30 ps uncertainty | +15.4 ps setup (allocator loop) | met |
-| Hold at SS and FF, both modes | 10 ps uncertainty | +26.3 ps at SS, +7.5 ps at FF | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps with 30 ps uncertainty | +16.8 ps setup (allocator loop) | met |
+| Hold at SS and FF, both modes | 10 ps uncertainty | +26.4 ps at SS, +7.5 ps at FF | met |
 | Management clock and port budgets | 5 ns, 2.5 ns, the port delays | slack, sdc and clocks groups pass | met |
-| Port skew at SS, clock slew at TT | 45.5 ps, 60 ps | 19.7 ps, 27.7 ps | met |
+| Port skew at SS, clock slew at TT | 45.5 ps, 60 ps | 19.7 ps, 27.9 ps | met |
 | Scan shift mode | 100 MHz | +533 ps setup at SS, hold as in func | met |
-| Slew, capacitance, fanout | Liberty's and the SDC's | 23 clock-gate enables at 382 ps against 320 (fixed in R14, no whole run) | open |
-| Cells | about 50,000 (45,000 to 55,000) | 87,712 synthesized, 99,274 placed | missed |
+| Slew, capacitance, fanout | Liberty's and the SDC's | worst slew 247 ps against 320, no pin over | met |
+| Cells | about 50,000 (45,000 to 55,000) | 87,712 synthesized, 99,300 placed | missed |
 | Outline | 1.5 times taller than wide, 46% | 171.61 x 257.31 um (44,158 um2, goal 44,160), 46.0% at the floorplan, 48.9% routed | met |
 | Keep-out, pin sides, SRAM columns, 16 scan chains | as planned | floorplan and scan check on the routed DEF, scan shift of the routed netlist | met |
 | SLVT share | at most 35% of cells | 6.3% | met |
-| Static IR drop, bump feed, 2.5 mW a SRAM | 2% a rail | VDD 1.00%, VSS 1.89% (13.2 mV) | met |
-| Layer RC before routing against extraction, nets over 20 um | 10% median, 25% for nine in ten | -4.0% and 18.6% | met |
-| Stage setup margins | written, no global-route escape | 200, 60 and 10 ps written, 0 escapes (2.3 ps needed at global route) | met |
-| SRAM clock against its registers (own check) | within 30 ps of their mean | 7.7 ps | met |
+| Static IR drop, bump feed, 2.5 mW a SRAM | 2% a rail | VDD 1.00%, VSS 1.89% (13.3 mV) | met |
+| Layer RC before routing against extraction, nets over 20 um | 10% median, 25% for nine in ten | -3.7% and 18.5% (6,402 nets) | met |
+| Stage setup margins | written, no global-route escape | 200, 60 and 10 ps written, 0 escapes (0.8 ps needed at global route) | met |
+| SRAM clock against its registers (own check) | within 30 ps of their mean | 7.1 ps | met |
 | Router and DRC deck | no marker, no rule beyond stock blocks' | router 0, deck 0 (94 of 468 windows) | met |
 | LVS, equivalence, gate-level simulation, crossings | pass | pass | met |
-| Hand-off views | rebuilt views equal the committed ones | rebuilt check 6 of 6, own view check 0 faults | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical | open |
+| Hand-off views | rebuilt views equal the committed ones | rebuilt check 6 of 6 (byte for byte), own view check 0 faults | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, own checks 12 of 12 | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 30 groups, record 18 of 18 | met |
 
 ## Closed and open
 
@@ -71,23 +71,23 @@ Closed:
   margin derived from measured flow-to-sign-off differences
 - hold at FF (the port reference is found per corner on annotated wires),
   the VSS drop at the west edge and at the SRAM halos, the V6 spacing of the
-  SRAM stacks and the SRAM clock arrival, each at its cause (runs R12 and
-  R13)
-- hold buffers down from 8,948 to 2,863 by the scan chain reorder and the
+  SRAM stacks, the SRAM clock arrival and the slew on the scan enable
+  network, each at its cause (runs R12 to R15)
+- hold buffers down from 8,948 to 2,888 by the scan chain reorder and the
   derived margin (`make report-hold` gives them by class)
+- sign-off: SIGNOFF PASS in both modes on the closing run R15
+- release 1.0: the release bars pass on the closing run's build
 - the hand-off views, `make views` and their check
 - `make signoff`, with the whole sign-off command and the project's own
   checks on the routed layout, each seen failing on a bad case
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending` with its figure:
 
-- slew on 23 clock-gate enables (382 ps against 320) in R13. Commit 932cf9b
-  repairs the scan enable network with its case analysis lifted, and its
-  layout passes electrical, slack, ir, routing and drc (R14); a whole run
-  must confirm it, and the views committed are those of that layout
-- the size, far above the customer's estimate (`cells-estimate`)
-- `signoff run --release` and release 1.0, which wait for a whole run that
-  passes
+- the size, far above the customer's estimate (`cells-estimate`: 87,712
+  synthesized cells against 45,000 to 55,000)
+
+The release bars (`signoff run --release`) passed on the same build, with
+this row open as the project's own item.
 
 Known weaknesses:
 
@@ -97,14 +97,30 @@ Known weaknesses:
   because all 128 take about 114 s in its simulator; `make saturation`
   covers all of them in CI instead. The bench matches management reads
   within a window of cycles.
-- The static VSS drop has 0.8 mV of margin (13.2 mV against 14.0).
-- The DRC deck ran on a fifth of the die's windows in each run (two draws on
-  the present stacks).
+- The static VSS drop has 0.7 mV of margin (13.3 mV against 14.0).
+- The DRC deck samples: it ran on 94 of the die's 468 windows in each run
+  (two draws on the present stacks).
 - The placement density of 0.80 comes from a single-seed trial (R02).
 - The largest class of hold buffers is now the input ports, whose registers
   sit on leaves about 20 ps after the mean clock arrival.
 
-The design is not signed off.
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. Its design, flow,
+constraints, sign-off configuration and committed views are those of
+commit 3b6a9e5, and the commits after it change only the run records and
+documents. From a fresh checkout of commit 3b6a9e5 with an empty build
+folder:
+
+1. `make ci` passed, 11 of 11 steps (also on commit ba26d14, the records
+   of R15).
+2. `make signoff SIGNOFF_ARGS=--record` said SIGNOFF PASS, and the
+   project's own checks passed, 12 of 12 (run R15).
+3. `make views` rebuilt the views as part of that run, and the rebuilt
+   check passed: they equal the committed ones byte for byte.
+4. `signoff run signoff/fibrolite_xbar.toml --release` on the same build
+   said SIGNOFF PASS, 30 groups passed, the record of R15's figures among
+   them (18 of 18), in 146 minutes with 4 jobs.
 
 ## Hand-off views
 
@@ -141,14 +157,14 @@ coverage, mutants), the full saturation of all 128 monitor counters in the
 simulator, the flow through placement with its guards, the floorplan and
 scan checks, the scan shift, reset X and Vt checks with their bad cases, the
 early constraint check on the placed DEF and the equivalence proof of the
-placed netlist. It took about 14 minutes for commit 1a00052.
+placed netlist. It took about 13 minutes for commit 3b6a9e5.
 
 `make place` builds the layout through placement in `build/`, and `make gds`
 carries it through the clock tree, routing and fill to GDS (about 16
 minutes with 8 threads from an empty build folder, synthesis included).
 `make views` builds the hand-off views. `make signoff` rebuilds what changed
-up to GDS, builds the views, and runs the whole sign-off command (about
-110 minutes with 4 jobs) and then the project's own checks on
+up to GDS, builds the views, and runs the whole sign-off command (108
+minutes with 4 jobs on an idle machine in R13, 170 in R15 beside other runs) and then the project's own checks on
 the routed layout: the floorplan and scan check, scan shift and reset X
 simulations of the routed netlist, the Vt mix, the SRAM clock check, the
 layer RC and stage margin checks, the view check, the hold buffer report and
