@@ -7,8 +7,8 @@ sign-off jobs. It is the first whole run of the scan enable repair of
 commit 932cf9b (run R14). The flow took 17 minutes to GDS, the sign-off
 command 170 minutes and the project's own checks 10. The sign-off command
 shared the machine with a CI run at its start and with the release run
-below for its last 17 minutes, and its clocks group alone took 171
-minutes, against R13's 108 minutes for the whole command.
+below for its last 17 minutes. Its last group, clocks, ended after 171
+minutes, against 108 minutes for the whole command in R13.
 
 The cause and fix of each class that R10 failed are in the record of R13,
 and those of the slew on the scan enable network in R14's. R15 adds no
