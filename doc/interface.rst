@@ -437,6 +437,9 @@ the request.
      - window sequence number
    * - 0x81
      - the partitions throttled now, in bits 7:0
+   * - 0x82
+     - release, major number in bits 15:8 and minor in bits 7:0. Release
+       1.1 reads 0x0101 and release 1.0 reads 0.
    * - others
      - 0
 

@@ -11,7 +11,7 @@ scratch=$build/checks/cases
 layout=$build/pnr/2_place.odb
 
 # Cases named as arguments run alone, every case otherwise.
-cases="scan_chain_cut credit_manager_no_reset vt_mix_slvt counter_wraps"
+cases="scan_chain_cut credit_manager_no_reset vt_mix_slvt counter_wraps revision_wrong"
 selected="$*"
 for name in $selected; do
   if [[ " $cases " != *" $name "* ]]; then
@@ -88,6 +88,49 @@ if wanted counter_wraps; then
   else
     echo "FAIL  counter_wraps: the patch does not apply, see $scratch/counter_wraps_patch.log"
     failed=$((failed + 1))
+  fi
+fi
+
+# WRONG REVISION
+# Release 1.1's copy of the RTL and bench, with its revision register changed
+# from 0x0101 to 0x0100. The management run must pass on the copy as patched
+# and then fail on the reads of 0x82 alone. The bench ends with $finish either
+# way, so the verdict comes from its log and not from the exit status.
+if wanted revision_wrong; then
+  copy=$scratch/revision_wrong
+  mismatch='^BENCH FAIL cycle [0-9]+: management read of 0*82 returned 0100, expected one of 0101$'
+  mkdir -p "$copy"
+  cp -r rtl tb "$copy/"
+  printf '%s\n' "$PWD/rtl/models/fakeregfile_128x64.v" "$PWD/tests/models/clock_gate_cells.v" "$copy"/rtl/*.v \
+    "$copy/tb/xbar_model.sv" "$copy/tb/fibrolite_xbar_tb.sv" > "$copy/files.f"
+  if [ -z "${SIM_CHECK:-}" ]; then
+    echo "FAIL  revision_wrong: SIM_CHECK must hold the simulator command"
+    failed=$((failed + 1))
+  elif ! patch -p1 --batch --silent --fuzz=0 -d "$copy" -i "$PWD/eco/revision.patch" > "$scratch/revision_wrong_patch.log" 2>&1; then
+    echo "FAIL  revision_wrong: eco/revision.patch does not apply, see $scratch/revision_wrong_patch.log"
+    failed=$((failed + 1))
+  else
+    timeout 300 $SIM_CHECK "$copy/files.f" fibrolite_xbar_tb +test=mgmt > "$scratch/revision_good.log" 2>&1
+    status=$?
+    if [ "$(tail -1 "$scratch/revision_good.log")" != "BENCH PASS" ]; then
+      echo "FAIL  revision_wrong: exit $status, the management run does not pass on the good copy, see $scratch/revision_good.log"
+      failed=$((failed + 1))
+    elif ! patch -p1 --batch --silent --fuzz=0 -d "$copy" -i "$PWD/tests/cases/revision_wrong.patch" >> "$scratch/revision_wrong_patch.log" 2>&1; then
+      echo "FAIL  revision_wrong: the wrong revision does not apply, see $scratch/revision_wrong_patch.log"
+      failed=$((failed + 1))
+    else
+      timeout 300 $SIM_CHECK "$copy/files.f" fibrolite_xbar_tb +test=mgmt > "$scratch/revision_wrong.log" 2>&1
+      status=$?
+      caught=$(grep -Ec "$mismatch" "$scratch/revision_wrong.log")
+      others=$(grep '^BENCH FAIL cycle' "$scratch/revision_wrong.log" | grep -Evc "$mismatch")
+      if [ "$caught" -gt 0 ] && [ "$others" -eq 0 ] && [ "$(tail -1 "$scratch/revision_wrong.log")" = "BENCH FAIL: $caught mismatches" ]; then
+        echo "PASS  revision_wrong: caught, $caught reads of 0x82 returned 0x0100"
+        passed=$((passed + 1))
+      else
+        echo "FAIL  revision_wrong: exit $status, $caught revision mismatches and $others others, see $scratch/revision_wrong.log"
+        failed=$((failed + 1))
+      fi
+    fi
   fi
 fi
 
