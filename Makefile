@@ -22,7 +22,7 @@ SIGNOFF_ARGS ?=
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed FORCE
+.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation eco-source eco-bench eco-synth eco eco-views eco-signoff-command eco-check-floorplan eco-check-scan eco-check-xstate eco-check-vt eco-check-clock-arrival eco-check-rc eco-check-margins eco-check-views eco-report-hold eco-metal-source eco-metal eco-metal-signoff early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed FORCE
 
 all: place
 
@@ -151,9 +151,131 @@ early: $(PNR)/2_place.odb
 equiv: $(PNR)/2_place.odb
 	$(EQUIV_PLACED)
 
+# RELEASE 1.1
+# Release 1.0's RTL and bench stay as they are. Release 1.1 is a copy of them
+# with eco/revision.patch applied, and a design.json that points into it.
+ECO_SOURCE := $(BUILD)/eco/source
+ECO_PATCH := eco/revision.patch
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_INPUTS := $(sort $(shell find rtl tb tests/models constraints -type f)) design.json $(ECO_PATCH) scripts/eco_design.py
+
+$(ECO_SOURCE)/content.sum: FORCE
+	@$(SUM) $@ $(ECO_INPUTS)
+
+eco-source: $(ECO_SOURCE)/design.json
+$(ECO_SOURCE)/design.json: $(ECO_SOURCE)/content.sum
+	rm -rf $@ $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(ECO_SOURCE)/constraints
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb constraints $(ECO_SOURCE)/
+	cp -r tests/models $(ECO_SOURCE)/tests/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH)) > $(ECO_SOURCE)/patch.log 2>&1 \
+		|| { cat $(ECO_SOURCE)/patch.log; echo "eco-source: $(ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
+	scripts/eco_design.py design.json $(ECO_SOURCE) $@
+
+eco-bench: $(ECO_SOURCE)/design.json
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/eco_bench -j $(SIGNOFF_CORES)
+
+# The patched copy is synthesized as the reference of the ECO's proof, with
+# the synthesis script of the frozen design.
+ECO := $(BUILD)/eco
+ECO_NETLIST := $(ECO)/synth/$(TOP).v
+ECO_PNR := $(ECO)/pnr
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)_eco
+
+$(STAMPS)/eco_synth.sum: $(ECO_SOURCE)/design.json $(SETUP) FORCE
+	@$(SUM) $@ $(wildcard $(ECO_SOURCE)/rtl/*.v) $(ECO_SOURCE)/constraints/func.sdc $(SETUP) $(RC_TABLE) tools/synth.tcl
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sum
+	mkdir -p $(ECO)/synth
+	cd $(ECO_SOURCE) && BUILD=$(abspath $(BUILD)) NETLIST=$(abspath $@) SETUP=$(abspath $(SETUP)) $(SYNTH_RUN) $(abspath tools/synth.tcl) > $(abspath $(ECO)/synth/synth.log) 2>&1 \
+		|| (tail -30 $(ECO)/synth/synth.log; exit 1)
+
+# The ECO edits release 1.0's routed database, which make builds first.
+$(STAMPS)/eco.sum: $(PNR)/6_final.odb $(ECO_NETLIST) FORCE
+	@$(SUM) $@ $(PNR)/6_final.odb $(ECO_SOURCE)/rtl/mgmt_port.v $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/eco_settings.tcl flow/guards.tcl flow/timing.tcl flow/eco.tcl
+
+eco: $(ECO_PNR)/6_final.gds
+$(ECO_PNR)/6_final.odb: $(STAMPS)/eco.sum
+	mkdir -p $(ECO_PNR)/reports
+	ECO_DIR=$(ECO_PNR) ECO_RTL=$(ECO_SOURCE)/rtl/mgmt_port.v $(PNR_RUN) flow/eco.tcl > $(ECO_PNR)/eco.log 2>&1 || (tail -30 $(ECO_PNR)/eco.log; exit 1)
+
+$(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.odb
+	klayout -zz -r flow/gds.py -rd setup=$(SETUP) -rd layout=$(ECO_PNR)/6_final.def -rd output=$@ > $(ECO_PNR)/6_final_gds.log 2>&1 || (tail -30 $(ECO_PNR)/6_final_gds.log; exit 1)
+
+eco-views: $(ECO_PNR)/6_final.gds
+	mkdir -p $(ECO)/views/logs
+	cp $(ECO_PNR)/6_final.gds $(ECO)/views/$(TOP).gds
+	LAYOUT=$(ECO_PNR)/6_final.odb NETLIST_OUT=$(ECO)/views/$(TOP).v $(PNR_RUN) scripts/write_netlist.tcl > $(ECO)/views/logs/netlist.log 2>&1 || (tail -30 $(ECO)/views/logs/netlist.log; exit 1)
+	for step in $(VIEW_STEPS); do \
+		LAYOUT=$(ECO_PNR)/6_final.odb VIEW_DIR=$(ECO)/views VIEW_STEP=$$step $(PNR_RUN) flow/views.tcl > $(ECO)/views/logs/$$step.log 2>&1 || { tail -30 $(ECO)/views/logs/$$step.log; exit 1; }; \
+	done
+
+eco-signoff-command: $(ECO_PNR)/6_final.gds
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# OWN CHECKS ON THE ECO LAYOUT
+ECO_LOGIC := $(ECO)/checks/6_final_logic.v
+$(ECO_LOGIC): $(ECO_PNR)/6_final.odb
+	mkdir -p $(ECO)/checks
+	LAYOUT=$(ECO_PNR)/6_final.odb NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(ECO)/checks/6_final_logic.log 2>&1 || (tail -30 $(ECO)/checks/6_final_logic.log; exit 1)
+
+eco-check-floorplan: $(ECO_PNR)/6_final.odb
+	$(FLOORPLAN_CHECK) $(ECO_PNR)/6_final.def
+
+eco-check-scan: $(ECO_LOGIC)
+	SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" scripts/check_scan_shift.py --netlist $(ECO_LOGIC) --work $(ECO)/checks/scan_final
+
+eco-check-xstate: $(ECO_LOGIC)
+	NETLIST=$(ECO_LOGIC) SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" scripts/check_xstate.py --work $(ECO)/checks/xstate_final
+
+eco-check-vt: $(ECO_PNR)/6_final.odb
+	scripts/check_vt_mix.py $(ECO_PNR)/6_final.def
+
+eco-check-clock-arrival: $(ECO_PNR)/6_final.odb
+	LAYOUT=$(ECO_PNR)/6_final.odb SPEF=$(ECO_PNR)/6_final.spef RESULT=$(ECO_PNR)/reports/clock_arrival.rpt $(PNR_RUN) scripts/check_clock_arrival.tcl
+
+# The ECO has no global route of its own. Its wires are compared with the
+# estimate on release 1.0's global route, net by net, and its slack with the
+# margins of release 1.0's stages.
+eco-check-rc: $(ECO_PNR)/6_final.odb $(ECO_SIGNOFF_OUT)
+	PNR_RUN="$(PNR_RUN)" scripts/check_rc_correlation.py --routes $(ECO_PNR)/6_final.def --signoff $(ECO_SIGNOFF_OUT) --work $(ECO)/checks/rc_correlation
+
+eco-check-margins: $(ECO_PNR)/6_final.odb $(ECO_SIGNOFF_OUT)
+	scripts/check_stage_margins.py --signoff $(ECO_SIGNOFF_OUT)
+
+eco-check-views: eco-views
+	scripts/check_views.py --views $(ECO)/views --def $(ECO_PNR)/6_final.def --signoff $(ECO_SIGNOFF_OUT)
+
+eco-report-hold: $(ECO_PNR)/6_final.odb
+	LAYOUT=$(ECO_PNR)/6_final.odb SPEF=$(ECO_PNR)/6_final.spef RESULT=$(ECO_PNR)/reports/hold_buffers.rpt $(PNR_RUN) scripts/report_hold_buffers.tcl
+
+# REVISION IN METAL
+# The ECO layout's revision changed by its tie pairs alone, to show that a
+# later release needs no new cells. It tests the method and is not released.
+ECO_METAL := $(ECO)/metal
+ECO_METAL_SOURCE := $(ECO)/metal_source
+ECO_METAL_REVISION ?= 0x0102
+
+eco-metal-source: $(ECO_SOURCE)/design.json
+	rm -rf $(ECO_METAL_SOURCE)
+	mkdir -p $(ECO_METAL_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(ECO_SOURCE)/constraints $(ECO_METAL_SOURCE)/
+	sed -i "s/REVISION = 16'h[0-9a-fA-F]*/REVISION = 16'h$(patsubst 0x%,%,$(ECO_METAL_REVISION))/" $(ECO_METAL_SOURCE)/rtl/mgmt_port.v
+	grep -q "REVISION = 16'h$(patsubst 0x%,%,$(ECO_METAL_REVISION))" $(ECO_METAL_SOURCE)/rtl/mgmt_port.v
+	scripts/eco_design.py design.json $(ECO_METAL_SOURCE) $(ECO_METAL_SOURCE)/design.json
+
+eco-metal: $(ECO_PNR)/6_final.gds eco-metal-source
+	mkdir -p $(ECO_METAL)/reports
+	ECO_START=$(ECO_PNR)/6_final.odb ECO_DIR=$(ECO_METAL) ECO_REVISION=$(ECO_METAL_REVISION) $(PNR_RUN) flow/eco_metal.tcl > $(ECO_METAL)/eco_metal.log 2>&1 || (tail -30 $(ECO_METAL)/eco_metal.log; exit 1)
+	klayout -zz -r flow/gds.py -rd setup=$(SETUP) -rd layout=$(ECO_METAL)/6_final.def -rd output=$(ECO_METAL)/6_final.gds > $(ECO_METAL)/6_final_gds.log 2>&1 || (tail -30 $(ECO_METAL)/6_final_gds.log; exit 1)
+
+eco-metal-signoff: eco-metal
+	signoff run signoff/$(TOP)_eco_metal.toml -D build=$(BUILD) --only frozen,rtl,routing,drc,lvs --out $(BUILD)/signoff/$(TOP)_eco_metal -j $(SIGNOFF_CORES)
+
 # SIGN-OFF
 # The sign-off command, then the project's own checks on the routed layout.
-signoff: $(PNR)/6_final.gds
+signoff: $(PNR)/6_final.gds $(ECO_PNR)/6_final.gds
 	BUILD=$(BUILD) CONFIG=$(CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
