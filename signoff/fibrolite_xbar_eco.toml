@@ -24,7 +24,8 @@ start = "$build/pnr/6_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 1.1 adds the revision register to release 1.0 by a functional ECO, which keeps every start cell's master and place"
 
-# Set from the trial run of the ECO stage (run R16).
+# ECO TARGETS
+# No start cell may leave or move.
 [[goal]]
 figure = "cells_removed"
 max = 0
@@ -32,6 +33,19 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# From the trial run R16: the five decode cells, the 16 muxes and the 16 ties
+# in use. The command does not count a cell with no signal pin on a net, so
+# the 16 spare ties and the fill are left out.
+[[goal]]
+figure = "cells_added"
+max = 37
+
+# From the trial run R16: the 62 nets whose pins the edit changed, and two
+# neighbours that the router moved.
+[[goal]]
+figure = "nets_rerouted"
+max = 64
 
 # MODES
 [[mode]]
