@@ -286,6 +286,61 @@ figure or rule was wrong but no target failed.
      - run R14 (electrical, slack, ir, routing and drc) and the closing
        run R15 (no pin over its slew limit)
 
+Release 1.1
+-----------
+
+The plan's section on release 1.1, the revision register by functional ECO,
+was reviewed in the same way against the requirements and the whole design.
+E1 to E4 were accepted and the plan fixed. E5 was disproved by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The only register whose next state changes is ``read_hold``, whose
+       fan-in cone in the resynthesized netlist is the whole monitor read
+       mux. Gate names differ between the netlists, so a copy of the cone
+       replaces the old mux and every swept gate is a removed start cell.
+     - high
+     - The change only adds cells, a 2:1 mux at each ``read_hold`` D pin
+       selected by a decode of 0x82, and the RTL patch has that form.
+     - ECO_FROZEN
+   * - E2
+     - The constant 0x0101 is folded by synthesis, so 14 bits get no tie
+       cell, and a later value would need new cells.
+     - medium
+     - The ECO stage builds the 16 muxes with a tie-high and tie-low pair
+       for each bit, do-not-touch, each mux input on one cell of its pair.
+     - ECO_TIES
+   * - E3
+     - Repair after the only reroute left unrouted buffers and resized start
+       cells under stale wires, and legalization moved the resized cells.
+     - medium
+     - The round order of the flow notes (section "ECOs"). Start cells keep
+       master and place, repair adds buffers and sizes new cells only, and
+       each repair is followed by its own route.
+     - ECO_ROUTE
+   * - E4
+     - The router also moves neighbouring nets and clock trunks, so paths
+       that the stage did not repair can change.
+     - medium
+     - After each ECO route the whole block is extracted and timed at every
+       scene, and a miss starts a repair round. ``nets_rerouted`` is bounded
+       from a trial run.
+     - ECO_TIMING
+
+E5 read the lock rule as asking for a locked limits file named after each
+configuration. It is not a fault of the plan. The lock carries a copy of the
+block's limits under the ECO configuration's name, so that the variant is
+held to the same limits by the lock and not only by its include line, and
+the ECO configuration's lock group passes with it (ECO_LOCK).
+
 The following were recomputed and found sound:
 
 * the 72-bit flit with even parity over four 17-bit quarters

@@ -624,6 +624,94 @@ and sets the following:
      - M5, 0.012 to 0.112 um
      - strip inside the SRAM pin edge closed while routing
 
+ECOs
+----
+
+A functional ECO edits a signed-off routed database in place, so that the
+placement, the clock tree and most wires of the release stay as they were.
+Release 1.1 is the first. It adds the revision register at management
+address 0x82 to release 1.0's ``6_final.odb`` (plan, section "Release 1.1:
+the revision register by functional ECO").
+
+The RTL and bench of the frozen design are never edited. The change is a
+patch, ``eco/revision.patch``, which ``make eco-source`` applies to a copy
+in ``BUILD/eco/source`` with a ``design.json`` that points into it.
+``make eco`` synthesizes that copy with the frozen design's synthesis script
+as the reference of the proof, and then runs ``flow/eco.tcl`` on release
+1.0's routed database, which ``make`` builds first. Its settings are in
+``flow/eco_settings.tcl``, apart from the frozen flow's, so that release
+1.0's stages keep their inputs and are not redone. The stage writes its
+database, DEF, netlist, SPEF and reports into ``BUILD/eco/pnr``, and
+``make eco-views`` writes the views of release 1.1 into ``BUILD/eco/views``.
+
+The round
+~~~~~~~~~
+
+``flow/eco.tcl`` works in this order:
+
+1. Incremental global route is opened on the start database.
+2. The edits. The stage finds the 16 ``read_hold`` and 8 ``read_address``
+   registers by name, and the sample enable from the ``OAI22`` that holds
+   most ``read_hold`` registers on their own ``QN``. It builds the decode of
+   0x82 from the address registers' ``QN`` outputs and the enable (five
+   cells), one ``AO22`` in front of each ``read_hold`` D pin, and a tie-high
+   and tie-low pair for each bit. Each mux takes its revision bit from one
+   cell of its pair. The ties are marked do-not-touch.
+3. Placement. Fill within ``eco_fill_reach`` of the registers makes room.
+   Each tie pair takes the place of one fill cell next to its register, so
+   the two stand side by side. Every start cell is locked and the other new
+   cells are legalized next to their registers.
+4. Global route closes the incremental session, and the wires of every net
+   whose pins changed or moved are removed.
+5. Detailed route, then antenna check. Antenna repair, if any, is followed by
+   a route of its own, up to ``eco_antenna_passes`` times.
+6. Fill goes back. Removed fill that no new cell overlaps returns with its
+   own name and place, the rest of the gaps get new fill (``ECO_FILL_``),
+   and the supplies are joined.
+7. The whole block is extracted and timed at every scene. If a scene misses
+   setup or hold, the next round repairs with every start cell held
+   do-not-touch, so that only buffers are added and new cells sized, and
+   routes again. After ``eco_rounds`` rounds the stage stops with an error.
+
+The stage also stops when a start cell was removed, moved or resized, when
+a tie pair does not stand side by side, and on any design rule marker on a
+signal net or antenna violation. It writes the displaced fill cells to
+``reports/displaced_fill.txt``. Those names are the only exception of the
+``[frozen]`` table of ``signoff/fibrolite_xbar_eco.toml``, which holds the
+ECO layout to release 1.0's placement, clock tree, pins, pin order and
+outline.
+
+The revision in metal
+~~~~~~~~~~~~~~~~~~~~~
+
+Each revision bit can change by its wires alone. ``flow/eco_metal.tcl``
+moves each changed bit's mux input to the other cell of its tie pair,
+removes that net's wires and routes it again, and adds, removes or moves no
+cell. ``make eco-metal ECO_METAL_REVISION=0x0102`` runs it on the ECO layout
+into ``BUILD/eco/metal``, and ``make eco-metal-signoff`` judges the result
+with ``signoff/fibrolite_xbar_eco_metal.toml``, whose ``[frozen]`` table
+keeps the base layers of release 1.1, and with the rtl, routing, drc and lvs
+groups against a copy of the RTL with that revision. This is a test of the
+method and is not released.
+
+What the method cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- It adds cells only. A change that removes or replaces logic, or needs a new
+  flip-flop, a new clock gate or a change of the clock tree or scan chains,
+  needs a new placement.
+- The edits are written for this change. The decode is built for an address
+  with two set bits, and the enable is found from the ``OAI22`` form that
+  synthesis gave the ``read_hold`` registers. Another netlist form stops the
+  stage. The proof against the resynthesized patched RTL, not the stage,
+  shows that the edit matches the RTL.
+- Repair cannot size or move a start cell. A path that needs more than
+  buffers, or a buffer with no free site near it, is left failing and stops
+  the stage.
+- The detailed router works over the whole block, even for a small change,
+  and may move nearby wires and clock trunks. The frozen check counts those
+  nets as rerouted.
+
 Running it
 ----------
 
@@ -644,8 +732,9 @@ thread count (8 by default).
    * - ``gds``
      - the GDS, and every stage before it
    * - ``signoff``
-     - the GDS, then the sign-off command and the project's own checks on
-       the routed layout (``SIGNOFF_CORES`` jobs)
+     - the GDS of release 1.0 and of the ECO, then the sign-off command on
+       both side by side, with half of ``SIGNOFF_CORES`` jobs each, and the
+       project's own checks on both layouts
    * - ``signoff-command``
      - the sign-off command alone, into ``SIGNOFF_OUT``
    * - ``check-rc``, ``check-margins``
@@ -659,6 +748,15 @@ thread count (8 by default).
      - a picture of the placed layout (OpenROAD)
    * - ``ci``
      - the whole CI run
+   * - ``eco-source``, ``eco-bench``
+     - the patched copy of release 1.1, and its bench under the sign-off
+       command
+   * - ``eco``, ``eco-views``
+     - the ECO layout of release 1.1 with its GDS, and its views
+   * - ``eco-signoff-command``, ``eco-check-*``
+     - the sign-off command and the project's own checks on the ECO layout
+   * - ``eco-metal``, ``eco-metal-signoff``
+     - the revision changed in metal alone, and its judgement
 
 Each stage writes its database and DEF into ``BUILD/pnr`` and its reports
 into ``BUILD/pnr/reports``. The router's databases cannot be read by

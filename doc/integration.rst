@@ -10,6 +10,14 @@ of 171.61 x 257.31 um (44,158 um\ :sup:`2`), fixed at RTL freeze (commit
 0243d33, run R09). The south-east corner of the die is a keep-out for the
 chip's thermal sensor and process monitor.
 
+Release 1.1 is release 1.0 with a read-only revision register at
+management address 0x82, added by a functional ECO on the routed layout.
+The register reads 0x0101 (major in bits 15:8, minor in bits 7:0), and
+release 1.0 reads 0 there, so software tells the two apart by one read. The
+ECO keeps release 1.0's outline, pins, pin order, placement, clock tree,
+scan chains and resets, so everything below holds for both releases
+unless it names one. The views of release 1.1 are under ``views/eco/``.
+
 The ports, formats, protocols and registers are given in the interface
 specification. Unless a figure names another run, it comes from the closing
 run R15 (commit 3b6a9e5), the whole sign-off command on a layout built from
@@ -589,7 +597,12 @@ holds no netlist, GDS or SPEF.
 The kit gives only a typical timing view for the SRAM, so every timing
 figure on an SRAM path, in the Liberty views too, is an estimate.
 
-The committed views were built by ``make views`` from the layout of run
+The views of release 1.1, under ``views/eco/``, are built by ``make
+eco-views`` from the ECO layout into ``BUILD/eco/views``. Its LEF equals
+release 1.0's, and its Liberty arcs differ by a few tenths of a picosecond,
+from the wires that the ECO routed again.
+
+The committed views of release 1.0 were built by ``make views`` from the layout of run
 R14 (commit 932cf9b), which keeps the placement and clock tree of R13 and
 was routed again after the repair of the scan enable network. The closing
 run R15 built the same layout again from an empty build folder, and its

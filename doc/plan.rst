@@ -883,3 +883,38 @@ slice credit inputs are registered in the monitor and the egress ports.
 
 The setup margins for placement, clock tree and global route are set by
 correlation with sign-off and are kept in the correlation records.
+
+Release 1.1: the revision register by functional ECO
+----------------------------------------------------
+
+Release 1.0 gives software no way to tell one release of the block from
+another. Release 1.1 adds a read-only revision register at management
+address 0x82, as a functional ECO on release 1.0's signed-off routed
+database. The register reads the release as two bytes, major in bits 15:8
+and minor in bits 7:0, so release 1.1 reads 0x0101. Release 1.0 reads 0
+there, as at every unlisted address.
+
+The RTL and bench of release 1.0 stay as they are, so that ``make`` still
+rebuilds its database. The change is a patch, ``eco/revision.patch``, that
+``make`` applies to a copy. It only adds logic, in the form that the ECO
+builds: ``read_hold <= (read_address == 8'h82) ? REVISION : read_data``
+under the existing sample enable. The monitor's read mux and every start
+cell stay as they are. ``read_hold`` and ``read_address`` are core-side
+registers of the qualified crossing, so no flip-flop, crossing, scan chain
+or reset changes.
+
+In the layout, each of the 16 ``read_hold`` flip-flops gets a 2:1 mux
+(``AO22``) in front of its D pin, selected by a decode of ``read_address``
+equal to 0x82 and the sample enable. The decode takes five cells. Each mux's
+revision input comes from one cell of a tie-high and tie-low pair placed
+side by side, 32 tie cells in all, marked do-not-touch, so that a later
+release can change the value in metal alone. Synthesis would fold these
+constants, so the ECO stage builds the muxes, the decode and the ties
+itself, and the result is proved against the resynthesized patched RTL.
+
+The mux lies on the monitor's read path into ``read_hold``. In the first
+trial an RVT ``AO22`` took 48 ps of it and left 4.0 ps of setup at SS on the
+flow's extraction, so the mux is SLVT, which keeps that path behind the
+allocator loop (run R16). The ECO stage, its round and its limits are
+described in the flow notes (section "ECOs"), and the review of this section
+is in the review table (E1 to E5).

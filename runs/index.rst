@@ -172,3 +172,14 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0
      - 19,073
      - closing run and release run
+   * - R16
+     - 970caf7
+     - ECO of release 1.1 on R15's database, sign-off groups without
+       bench, decks, power and clocks
+     - +16.8
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0 (router)
+     - 19,078
+     - trial of the revision ECO
