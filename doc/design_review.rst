@@ -310,14 +310,17 @@ E1 to E4 were accepted and the plan fixed. E5 was disproved by a run.
      - high
      - The change only adds cells, a 2:1 mux at each ``read_hold`` D pin
        selected by a decode of 0x82, and the RTL patch has that form.
-     - ECO_FROZEN
+     - the frozen group and the goal of no removed cell (runs R16 and
+       R17)
    * - E2
      - The constant 0x0101 is folded by synthesis, so 14 bits get no tie
        cell, and a later value would need new cells.
      - medium
      - The ECO stage builds the 16 muxes with a tie-high and tie-low pair
        for each bit, do-not-touch, each mux input on one cell of its pair.
-     - ECO_TIES
+     - the tie pair check of the ECO stage, the equiv group against the
+       resynthesized patched RTL (runs R16 and R17), and the revision
+       changed in metal alone (run R18)
    * - E3
      - Repair after the only reroute left unrouted buffers and resized start
        cells under stale wires, and legalization moved the resized cells.
@@ -325,7 +328,8 @@ E1 to E4 were accepted and the plan fixed. E5 was disproved by a run.
      - The round order of the flow notes (section "ECOs"). Start cells keep
        master and place, repair adds buffers and sizes new cells only, and
        each repair is followed by its own route.
-     - ECO_ROUTE
+     - the routing and frozen groups (run R16), and the routing, drc, lvs
+       and frozen groups (run R17)
    * - E4
      - The router also moves neighbouring nets and clock trunks, so paths
        that the stage did not repair can change.
@@ -333,13 +337,14 @@ E1 to E4 were accepted and the plan fixed. E5 was disproved by a run.
      - After each ECO route the whole block is extracted and timed at every
        scene, and a miss starts a repair round. ``nets_rerouted`` is bounded
        from a trial run.
-     - ECO_TIMING
+     - the timing of every scene after each ECO route (runs R16 and R17),
+       and the slack, clocks and electrical groups (run R17)
 
 E5 read the lock rule as asking for a locked limits file named after each
 configuration. It is not a fault of the plan. The lock carries a copy of the
 block's limits under the ECO configuration's name, so that the variant is
 held to the same limits by the lock and not only by its include line, and
-the ECO configuration's lock group passes with it (ECO_LOCK).
+the ECO configuration's lock group passes with it (runs R16 and R17).
 
 The following were recomputed and found sound:
 
