@@ -21,5 +21,18 @@ set view {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
 }
-append view [list save_image -resolution [expr {$height / double($pixels)}] $image]
+# A region in um, "x0 y0 x1 y1", draws that part alone, with the cells
+# whose names match HIGHLIGHT picked out.
+set region [env_or_default REGION ""]
+if {$region eq ""} {
+    append view [list save_image -resolution [expr {$height / double($pixels)}] $image]
+} else {
+    set highlight [env_or_default HIGHLIGHT ""]
+    if {$highlight ne ""} {
+        append view "\n" {gui::set_display_controls "Nets/*" visible false} "\n"
+        append view [list select -type Inst -name $highlight -highlight 0] "\n"
+    }
+    lassign $region x0 y0 x1 y1
+    append view [list save_image -area $region -resolution [expr {($y1 - $y0) / double($pixels)}] $image]
+}
 gui::show $view false
