@@ -183,3 +183,13 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router)
      - 19,078
      - trial of the revision ECO
+   * - R19
+     - b25b553
+     - R13's layout built again, ingress paths timed on both layouts
+     - +8.6 (flow)
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - cause of the ingress slack fall from R13 to R15
