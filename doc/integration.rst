@@ -166,8 +166,9 @@ The worst hold of the block in R15 is on the management address inputs
 missed hold at FF by 2.3 ps in run R10, now pass, because the flow finds the
 port reference register on annotated wires for each corner (run R12). The
 ingress inputs' setup slack is +29.8 ps in R15 (port 6) against +39.7 ps in
-R13 and +80.9 ps in R10. The fall was first seen in run R11, and its cause
-has not been looked into. From R13 to R15 only the routing changed.
+R13 and +80.9 ps in R10. The fall from R13 to R15 came from the hold repair,
+which took two port buffers of port 6 as its delay cells (run R19). The fall
+before R13 was first seen in run R11 and was not looked into.
 
 The arcs of the Liberty views count from the clock pin, so they include the
 insertion delay. The table gives the worst pin of each group in the
