@@ -235,11 +235,11 @@ eco-check-vt: $(ECO_PNR)/6_final.odb
 eco-check-clock-arrival: $(ECO_PNR)/6_final.odb
 	LAYOUT=$(ECO_PNR)/6_final.odb SPEF=$(ECO_PNR)/6_final.spef RESULT=$(ECO_PNR)/reports/clock_arrival.rpt $(PNR_RUN) scripts/check_clock_arrival.tcl
 
-# The ECO has no global route of its own. Its wires are compared with the
-# estimate on release 1.0's global route, net by net, and its slack with the
-# margins of release 1.0's stages.
+# The layer RC estimate is taken on the ECO's own global route, which holds
+# the new nets too. The slack is held to the margins of release 1.0's stages,
+# whose endpoints the ECO keeps.
 eco-check-rc: $(ECO_PNR)/6_final.odb $(ECO_SIGNOFF_OUT)
-	PNR_RUN="$(PNR_RUN)" scripts/check_rc_correlation.py --routes $(ECO_PNR)/6_final.def --signoff $(ECO_SIGNOFF_OUT) --work $(ECO)/checks/rc_correlation
+	PNR_RUN="$(PNR_RUN)" scripts/check_rc_correlation.py --layout $(ECO_PNR)/eco_groute.odb --routes $(ECO_PNR)/6_final.def --signoff $(ECO_SIGNOFF_OUT) --work $(ECO)/checks/rc_correlation
 
 eco-check-margins: $(ECO_PNR)/6_final.odb $(ECO_SIGNOFF_OUT)
 	scripts/check_stage_margins.py --signoff $(ECO_SIGNOFF_OUT)

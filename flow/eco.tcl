@@ -473,6 +473,10 @@ dict for {bit register} $registers {
 
 global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
 
+# The global route of the edited layout, from which the layer RC check
+# estimates every net, the new ones too.
+write_db $eco_dir/eco_groute.odb
+
 # ROUTE ROUND
 # The wires of every net whose pins changed or moved are removed, and the
 # router connects them again. Antenna repair is followed by a route of its
