@@ -661,8 +661,10 @@ The round
    Each tie pair takes the place of one fill cell next to its register, so
    the two stand side by side. Every start cell is locked and the other new
    cells are legalized next to their registers.
-4. Global route closes the incremental session, and the wires of every net
-   whose pins changed or moved are removed.
+4. Global route closes the incremental session, and its database is written
+   (``eco_groute.odb``), so that the layer RC check can estimate every net
+   of the ECO layout. The wires of every net whose pins changed or moved are
+   removed.
 5. Detailed route, then antenna check. Antenna repair, if any, is followed by
    a route of its own, up to ``eco_antenna_passes`` times.
 6. Fill goes back. Removed fill that no new cell overlaps returns with its
@@ -672,6 +674,10 @@ The round
    setup or hold, the next round repairs with every start cell held
    do-not-touch, so that only buffers are added and new cells sized, and
    routes again. After ``eco_rounds`` rounds the stage stops with an error.
+
+The stage took about 7 minutes with 8 threads in run R16, most of it to
+read the libraries and constraints. The incremental global route took 5 s
+and the detailed route 3 s.
 
 The stage also stops when a start cell was removed, moved or resized, when
 a tie pair does not stand side by side, and on any design rule marker on a

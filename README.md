@@ -11,6 +11,10 @@ mask against slice credits. A monitor counts the slices' hit and miss
 reports per partition and throttles best-effort partitions at every ingress
 port. The block is laid out flat as one level, `fibrolite_xbar`.
 
+Release 1.1 adds a read-only revision register at management address 0x82
+(0x0101, major and minor), built by a functional ECO into release 1.0's
+signed-off routed layout. Release 1.0 reads 0 there.
+
 <img src="runs/routed.png" alt="Routed layout" width="300">
 
 Routed layout of run R15: the SRAM columns at the west, the allocator
@@ -19,7 +23,15 @@ south-east, crossed only by M6 and M7.
 
 The RTL is frozen at commit 0243d33 (run R09). From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. None has been made since.
+commit. None has been made since. Release 1.1's change is a patch,
+`eco/revision.patch`, that `make` applies to a copy of the RTL and bench.
+
+## Releases
+
+| Release | Commit | Change | Closing run | Sign-off | Release bars |
+|---|---|---|---|---|---|
+| 1.0 | 537238c (design, flow and views of 3b6a9e5) | the block | R15 | SIGNOFF PASS | SIGNOFF PASS |
+| 1.1 | @@COMMIT@@ | revision register at 0x82, by ECO on release 1.0's routed layout | R17 | @@ECO_VERDICT@@ | @@ECO_RELEASE@@ |
 
 ## Targets and results
 
