@@ -183,6 +183,16 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router)
      - 19,078
      - trial of the revision ECO
+   * - R18
+     - 970caf7
+     - revision 0x0102 in metal on the ECO layout, sign-off frozen and lvs
+     - +10.5 (flow)
+     - 0
+     - +7.6 (FF, flow)
+     - \-
+     - 0 (router)
+     - 19,078
+     - revision changed in metal alone, not released
    * - R19
      - b25b553
      - R13's layout built again, ingress paths timed on both layouts
