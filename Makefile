@@ -22,7 +22,7 @@ SIGNOFF_ARGS ?=
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation eco-source eco-bench eco-synth eco eco-views eco-signoff-command eco-check-floorplan eco-check-scan eco-check-xstate eco-check-vt eco-check-clock-arrival eco-check-rc eco-check-margins eco-check-views eco-report-hold eco-metal-source eco-metal eco-metal-signoff early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed FORCE
+.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation eco-source eco-bench eco-synth eco eco-views eco-signoff-command eco-check-floorplan eco-check-scan eco-check-xstate eco-check-vt eco-check-clock-arrival eco-check-rc eco-check-margins eco-check-views eco-report-hold eco-metal-source eco-metal eco-metal-signoff early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed picture-eco FORCE
 
 all: place
 
@@ -322,6 +322,14 @@ picture: $(PNR)/2_place.odb
 picture-routed: $(PNR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PNR)/6_final.def IMAGE=$(PNR)/reports/routed.png openroad -no_init -exit flow/picture.tcl
 	magick $(PNR)/reports/routed.png -resize 440x -colors 64 $(PNR)/reports/routed_small.png
+
+# Release 1.1's ECO: the 15 x 21 um region around the management port's
+# read_hold registers, with the cells that the ECO added picked out. The
+# reduced copy is runs/eco_region.png.
+picture-eco: $(ECO_PNR)/6_final.odb
+	mkdir -p $(ECO_PNR)/reports
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO_PNR)/6_final.def IMAGE=$(ECO_PNR)/reports/eco_region.png REGION="122 219 137 240" HIGHLIGHT="eco_revision_*" PIXELS=1008 openroad -no_init -exit flow/picture.tcl
+	magick $(ECO_PNR)/reports/eco_region.png -resize 360x -colors 64 $(ECO_PNR)/reports/eco_region_small.png
 
 # VIEWS
 # The hand-off views, each Liberty file and each mode's SDC from a session of
