@@ -261,8 +261,9 @@ eco-metal-source: $(ECO_SOURCE)/design.json
 	rm -rf $(ECO_METAL_SOURCE)
 	mkdir -p $(ECO_METAL_SOURCE)
 	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(ECO_SOURCE)/constraints $(ECO_METAL_SOURCE)/
-	sed -i "s/REVISION = 16'h[0-9a-fA-F]*/REVISION = 16'h$(patsubst 0x%,%,$(ECO_METAL_REVISION))/" $(ECO_METAL_SOURCE)/rtl/mgmt_port.v
+	sed -i "s/REVISION = 16'h[0-9a-fA-F]*/REVISION = 16'h$(patsubst 0x%,%,$(ECO_METAL_REVISION))/" $(ECO_METAL_SOURCE)/rtl/mgmt_port.v $(ECO_METAL_SOURCE)/tb/xbar_model.sv
 	grep -q "REVISION = 16'h$(patsubst 0x%,%,$(ECO_METAL_REVISION))" $(ECO_METAL_SOURCE)/rtl/mgmt_port.v
+	grep -q "REVISION = 16'h$(patsubst 0x%,%,$(ECO_METAL_REVISION))" $(ECO_METAL_SOURCE)/tb/xbar_model.sv
 	scripts/eco_design.py design.json $(ECO_METAL_SOURCE) $(ECO_METAL_SOURCE)/design.json
 
 eco-metal: $(ECO_PNR)/6_final.gds eco-metal-source
