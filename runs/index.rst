@@ -185,7 +185,8 @@ writes it when run with ``--record``, and compares later runs with it.
      - trial of the revision ECO
    * - R18
      - 970caf7
-     - revision 0x0102 in metal on the ECO layout, sign-off frozen and lvs
+     - revision 0x0102 in metal on the ECO layout, sign-off frozen and lvs,
+       then frozen, lvs, routing, rtl and drc in R17's build
      - +10.5 (flow)
      - 0
      - +7.6 (FF, flow)
