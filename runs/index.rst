@@ -6,7 +6,9 @@ ps, hold at the corner named, area is standard-cell and SRAM area from
 synthesis or placement in um2. A dash is a figure that the stage does not
 give.
 
-``runs/signoff.csv`` holds the figures of run R15. The sign-off command
+``runs/signoff.csv`` holds the figures of run R17: the rows of
+``fibrolite_xbar`` (release 1.0), which R17 wrote with the same values as
+R15, and those of ``fibrolite_xbar_eco`` (release 1.1). The sign-off command
 writes it when run with ``--record``, and compares later runs with it.
 
 .. list-table::
@@ -183,6 +185,16 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router)
      - 19,078
      - trial of the revision ECO
+   * - R17
+     - 0f898bc
+     - whole sign-off run of both releases, SIGNOFF PASS for each
+     - +16.8
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0
+     - 19,078
+     - closing run of release 1.1
    * - R18
      - 970caf7
      - revision 0x0102 in metal on the ECO layout, sign-off frozen and lvs,

@@ -15,3 +15,19 @@ fibrolite_xbar,setup_slack_ns,0.016844
 fibrolite_xbar,synth_cells,87712
 fibrolite_xbar,timed_endpoints,105668
 fibrolite_xbar,wire_length_um,571122
+fibrolite_xbar_eco,bench_idle_latency_cycles,8
+fibrolite_xbar_eco,bench_requests_per_cycle,8
+fibrolite_xbar_eco,bench_throttle_cycles,3
+fibrolite_xbar_eco,cell_area_um2,16830.5
+fibrolite_xbar_eco,core_area_um2,43235.7
+fibrolite_xbar_eco,die_area_um2,44157.5
+fibrolite_xbar_eco,excepted_endpoints,112
+fibrolite_xbar_eco,exceptions,18
+fibrolite_xbar_eco,hold_slack_ns,0.007538
+fibrolite_xbar_eco,max_delays_ns,0.909
+fibrolite_xbar_eco,period_ns,0.909
+fibrolite_xbar_eco,power_mw,98.8657
+fibrolite_xbar_eco,setup_slack_ns,0.016844
+fibrolite_xbar_eco,synth_cells,86712
+fibrolite_xbar_eco,timed_endpoints,105668
+fibrolite_xbar_eco,wire_length_um,571340
