@@ -15,8 +15,10 @@ followed by the project's own checks on both layouts, to 15:16.
 The layout repeats exactly. The ECO layout's DEF equals the trial's (R16)
 byte for byte (MD5 2cba168bf4af4144d017329184336a21), and the views of both
 releases equal the committed ones (the rebuilt group, 6 of 6 in both
-configurations), so release 1.0's layout is R15's. The stage printed the
-same lines as in R16::
+configurations). Release 1.0's layout gave the 16 recorded figures of R15
+unchanged; its DEF's MD5 in R17 is b89fea25b57a63cc3689547f24a4221d, for
+later runs to compare, since no earlier record gives one. The stage printed
+the same lines as in R16::
 
     eco: the sample enable is net _050398_, by 7 of 16 registers
     eco: 53 new cells, 4.27 um2, in room of 129.73 um2 freed from 1541 fill cells within 4.0 um
