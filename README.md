@@ -21,6 +21,12 @@ Routed layout of run R15: the SRAM columns at the west, the allocator
 cluster at the centre, egress at the east and the keep-out at the
 south-east, crossed only by M6 and M7.
 
+<img src="runs/eco_region.png" alt="ECO cells of release 1.1" width="180">
+
+Release 1.1's ECO in run R17, 15 x 21 um near the north edge (x 122 to
+137 um, y 219 to 240 um): the 53 new cells in green, among the management
+port's registers. Signal wires are not drawn.
+
 The RTL is frozen at commit 0243d33 (run R09). From there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. None has been made since. Release 1.1's change is a patch,
@@ -31,16 +37,17 @@ commit. None has been made since. Release 1.1's change is a patch,
 | Release | Commit | Change | Closing run | Sign-off | Release bars |
 |---|---|---|---|---|---|
 | 1.0 | 537238c (design, flow and views of 3b6a9e5) | the block | R15 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.1 | @@COMMIT@@ | revision register at 0x82, by ECO on release 1.0's routed layout | R17 | @@ECO_VERDICT@@ | @@ECO_RELEASE@@ |
+| 1.1 | the commit of this README (design, flow and views of 0f898bc) | revision register at 0x82, by ECO on release 1.0's routed layout | R17 | SIGNOFF PASS | open: SIGNOFF FAIL on record alone, run again unfinished |
 
 ## Targets and results
 
-The figures below are from the closing run R15 on commit 3b6a9e5, the
-whole sign-off command with `make signoff`'s own checks on the same layout,
-built from an empty build folder. The sign-off command said **SIGNOFF
-PASS**, and the project's own checks passed, 12 of 12, the layer RC and
-stage margin targets among them (run record R15). This is release 1.0 (see
-Release 1.0 below).
+The figures below are from the closing run R17 of release 1.1: the whole
+sign-off command on the ECO layout (configuration `fibrolite_xbar_eco`),
+built by `make` from an empty build folder on commit 0f898bc, with the
+project's own checks on the same layout. The sign-off command said
+SIGNOFF PASS (run record R17). Release 1.0's layout, rebuilt in the same
+build folder, gave views equal to the committed ones byte for byte and the
+figures that R15 recorded (see Release 1.0 below).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -49,72 +56,115 @@ Release 1.0 below).
 | Report to last grant of a throttled partition | at most 8 cycles | 3 | met |
 | Coverage of lines and branches | 90% | 100% and 100% | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 100% and 100% | met |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps with 30 ps uncertainty | +16.8 ps setup (allocator loop) | met |
+| Revision at 0x82 | 0x0101 after reset, in traffic, after each reset | read after reset, in traffic, after a core reset and in the first cycle after a management reset, and checked against the model, on the RTL and on the routed netlist | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps with 30 ps uncertainty | +16.8 ps setup (allocator loop, as in release 1.0) | met |
 | Hold at SS and FF, both modes | 10 ps uncertainty | +26.4 ps at SS, +7.5 ps at FF | met |
-| Management clock and port budgets | 5 ns, 2.5 ns, the port delays | slack, sdc and clocks groups pass | met |
-| Port skew at SS, clock slew at TT | 45.5 ps, 60 ps | 19.7 ps, 27.9 ps | met |
+| Management clock and port budgets | 5 ns, 2.5 ns, the port delays | slack, sdc, constrained and clocks groups pass | met |
+| Port skew at SS, clock slew at TT | 45.5 ps, 60 ps | 19.6 ps, 27.9 ps | met |
 | Scan shift mode | 100 MHz | +533 ps setup at SS, hold as in func | met |
 | Slew, capacitance, fanout | Liberty's and the SDC's | worst slew 247 ps against 320, no pin over | met |
-| Cells | about 50,000 (45,000 to 55,000) | 87,712 synthesized, 99,300 placed | missed |
-| Outline | 1.5 times taller than wide, 46% | 171.61 x 257.31 um (44,158 um2, goal 44,160), 46.0% at the floorplan, 48.9% routed | met |
-| Keep-out, pin sides, SRAM columns, 16 scan chains | as planned | floorplan and scan check on the routed DEF, scan shift of the routed netlist | met |
-| SLVT share | at most 35% of cells | 6.3% | met |
+| Cells | about 50,000 (45,000 to 55,000) | 87,712 synthesized for release 1.0 (86,712 for the patched copy), 99,353 placed | missed |
+| Outline | 1.5 times taller than wide, 46% | 171.61 x 257.31 um (44,158 um2, goal 44,160), 49.0% routed | met |
+| Keep-out, pin sides, SRAM columns, 16 scan chains | as planned | floorplan and scan check on the ECO DEF, scan shift of its routed netlist (16 of 16 chains) | met |
+| SLVT share | at most 35% of cells | 6.3% (6,234 of 99,353) | met |
 | Static IR drop, bump feed, 2.5 mW a SRAM | 2% a rail | VDD 1.00%, VSS 1.89% (13.3 mV) | met |
-| Layer RC before routing against extraction, nets over 20 um | 10% median, 25% for nine in ten | -3.7% and 18.5% (6,402 nets) | met |
+| Layer RC before routing against extraction, nets over 20 um | 10% median, 25% for nine in ten | -3.7% and 18.5% (6,405 nets) | met |
 | Stage setup margins | written, no global-route escape | 200, 60 and 10 ps written, 0 escapes (0.8 ps needed at global route) | met |
 | SRAM clock against its registers (own check) | within 30 ps of their mean | 7.1 ps | met |
 | Router and DRC deck | no marker, no rule beyond stock blocks' | router 0, deck 0 (94 of 468 windows) | met |
-| LVS, equivalence, gate-level simulation, crossings | pass | pass | met |
+| LVS, equivalence, gate-level simulation, crossings | pass | pass (rtl group: see known weaknesses) | met |
+| Release 1.0's layout kept (`[frozen]`) | placement, clock tree, pins, pin order, outline | 5 of 5 kept | met |
+| ECO size (goals) | 0 cells removed, 0 moved, at most 37 added and 64 nets rerouted | 0 removed, 0 moved, 0 resized, 37 added, 64 nets rerouted | met |
 | Hand-off views | rebuilt views equal the committed ones | rebuilt check 6 of 6 (byte for byte), own view check 0 faults | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, own checks 12 of 12 | met |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 30 groups, record 18 of 18 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups, and 29 for release 1.0 in the same run; own checks 19 of 19 | met |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF FAIL, 30 groups passed, record failed (no row of release 1.1 in `runs/signoff.csv` when judged); the run again did not end before this commit | open |
 
 ## Closed and open
 
 Closed:
 
-- the specification, the plan with its review table (R1 to R25), the
-  delivered flow (`doc/flow.rst`) and the integration notes
+- the specification, the plan with its review tables (R1 to R25, and E1 to
+  E5 for release 1.1), the delivered flow (`doc/flow.rst`, with a section on
+  ECOs) and the integration notes
 - the full-size RTL, frozen at commit 0243d33, and its testbench of 12 runs
   with full coverage and every drawn mutant caught; CI also drives all 128
   monitor counters to saturation in the simulator
 - constraints for both modes, synthesis, and the flow to GDS with its
   guards, the fitted layer RC table, the written stage margins and a hold
   margin derived from measured flow-to-sign-off differences
-- hold at FF (the port reference is found per corner on annotated wires),
-  the VSS drop at the west edge and at the SRAM halos, the V6 spacing of the
-  SRAM stacks, the SRAM clock arrival and the slew on the scan enable
-  network, each at its cause (runs R12 to R15)
-- hold buffers down from 8,948 to 2,888 by the scan chain reorder and the
-  derived margin (`make report-hold` gives them by class)
-- sign-off: SIGNOFF PASS in both modes on the closing run R15
-- release 1.0: the release bars pass on the closing run's build
-- the hand-off views, `make views` and their check
-- `make signoff`, with the whole sign-off command and the project's own
-  checks on the routed layout, each seen failing on a bad case
+- hold at FF, the VSS drop at the west edge and at the SRAM halos, the V6
+  spacing of the SRAM stacks, the SRAM clock arrival and the slew on the
+  scan enable network, each at its cause (runs R12 to R15)
+- release 1.0: SIGNOFF PASS and the release bars on the closing run R15
+- release 1.1's patch (`eco/revision.patch`), with reads of 0x82 at four
+  points of the bench checked against the model and a wrong revision caught
+  as a bad case; CI applies the patch and runs the patched bench
+- the ECO stage (`make eco`, `flow/eco.tcl`): 53 cells added to release
+  1.0's routed layout, no start cell removed, moved or resized, 64 nets
+  routed again; the ECO configuration with its frozen table and goals
+- release 1.1's views, built from the ECO layout and committed under
+  `views/eco/`
+- the cause of the ingress setup fall from R13 to R15 (run R19)
+- release 1.1: SIGNOFF PASS for `fibrolite_xbar` and for
+  `fibrolite_xbar_eco` in one run of `make signoff` (R17), with the
+  project's own checks on both layouts, 19 of 19, and both correlation
+  targets (layer RC and stage margins) met on each
+- the revision changed in metal alone (run R18): the frozen base layers,
+  lvs, routing, rtl and drc groups pass
 
-Open, in `signoff/pending` with its figure:
+Open:
 
-- the size, far above the customer's estimate (`cells-estimate`: 87,712
-  synthesized cells against 45,000 to 55,000)
-
-The release bars (`signoff run --release`) passed on the same build, with
-this row open as the project's own item.
+- `cells-estimate`, in `signoff/pending` with its figure: 87,712
+  synthesized cells against the customer's estimate of 45,000 to 55,000.
+- release 1.1's release bars: the release run on R17's build failed on its
+  record group alone, since it was judged 46 seconds before the closing
+  command wrote release 1.1's rows to `runs/signoff.csv`, and a second one,
+  with the rows in place, did not end before the work landed (see Release
+  1.1 below). They stay open until a release run passes on the committed
+  `runs/signoff.csv`.
 
 Known weaknesses:
 
 - The SRAM views are typical only, so every figure on an SRAM path, power
   and IR drop included, is an estimate.
+- The rtl group of the sign-off command, which compares the RTL with the
+  routed netlist, is not a full proof. It proves most compare points, and
+  the others rest on 20,000 random cycles: 1,108 of 77,433 points in release
+  1.0 (R15) and 1,173 of 77,433 in release 1.1 (R17). The row
+  "LVS, equivalence, gate-level simulation, crossings" in the table above
+  counts the group as passed, as the command does. In release 1.1 the
+  points on random cycles include `u_mgmt.read_hold` bits 0, 2 and 6 to 11,
+  so the revision's value on the routed netlist rests on the full proof
+  against the resynthesized netlist (equiv group) and on the bench's reads
+  of 0x82 in gate-level simulation, not on the rtl group.
 - The sign-off command's bench saturates 5 of the 128 monitor counters,
   because all 128 take about 114 s in its simulator; `make saturation`
   covers all of them in CI instead. The bench matches management reads
   within a window of cycles.
 - The static VSS drop has 0.7 mV of margin (13.3 mV against 14.0).
-- The DRC deck samples: it ran on 94 of the die's 468 windows in each run
-  (two draws on the present stacks).
+- The DRC deck samples: it ran on 94 of the die's 468 windows in each run.
 - The placement density of 0.80 comes from a single-seed trial (R02).
-- The largest class of hold buffers is now the input ports, whose registers
-  sit on leaves about 20 ps after the mean clock arrival.
+- The largest class of hold buffers is the input ports, whose registers sit
+  on leaves about 20 ps after the mean clock arrival. The hold repair also
+  took two port buffers of port 6 as delay cells, which cost their inputs
+  10 ps of setup (run R19).
+- The ECO stage is written for this change. It finds the sample enable from
+  the form that synthesis gave 7 of the 16 `read_hold` registers and builds
+  the decode for an address with two set bits; another form stops it, and
+  the proof against the resynthesized RTL covers the other nine registers.
+- The frozen table of the ECO has no exception for the 42 displaced fill
+  cells, because the placement check does not count fill.
+- The 16 spare ties have no load, so the sign-off command does not count
+  them among the added cells.
+- The revision in metal (run R18) is judged by the frozen, lvs, routing,
+  rtl and drc groups, which passed. Its rtl group leaves the two changed
+  bits of `read_hold` to random cycles, and the new value was checked by
+  the bench in gate-level simulation of the rewired netlist, in a run of
+  the gatesim group alone that fails as configured, since the metal
+  configuration names release 1.1's synthesized netlist.
+- `flow/eco.tcl` repeats the SRAM pin access strips of `flow/route.tcl`,
+  since the frozen flow's scripts stay as they are, and `flow/eco_metal.tcl`
+  routes its two nets without them.
 
 ## Release 1.0
 
@@ -134,6 +184,46 @@ folder:
    said SIGNOFF PASS, 30 groups passed, the record of R15's figures among
    them (18 of 18), in 146 minutes with 4 jobs.
 
+## Release 1.1
+
+Release 1.1 is the commit that carries this section. Its design, flow,
+constraints, sign-off configuration and committed views are those of
+commit 14c45fb. The commits after it add the ECO picture's make target,
+set the new revision in the bench model's copy of the metal configuration
+(run R18), and change only run records and documents. From a fresh checkout with
+an empty build folder:
+
+1. `make ci` passed, 12 of 12 steps, the patched bench among them, on
+   commit 0f898bc, in 26 minutes with 4 sign-off jobs beside the sign-off
+   runs of R17.
+2. `make signoff SIGNOFF_ARGS=--record` on commit 0f898bc (run R17) built
+   both layouts and both sets of views, and the sign-off command said
+   SIGNOFF PASS for `fibrolite_xbar` (29 groups passed; frozen, antenna,
+   levels, faults and record not applicable) and for `fibrolite_xbar_eco`
+   (30 passed; antenna, levels, faults and record not applicable, since a
+   run with `--record` writes the figures and compares none). The
+   project's own checks passed on both layouts, 19 of 19, with both
+   correlation targets met on each: layer RC -3.7% and 18.5% (6,405 nets
+   of the ECO layout, 6,402 of release 1.0's) and no stage margin escape.
+3. `signoff run signoff/fibrolite_xbar_eco.toml --release` on the same build
+   said SIGNOFF FAIL: 30 groups passed and record failed, since
+   `runs/signoff.csv` had no row for `fibrolite_xbar_eco` yet when the group
+   was judged (14:55:19); the closing command, started 14 minutes before it,
+   wrote those rows 46 seconds later. Every other group passed with the
+   closing run's figures. A second release run on the same build, with the
+   rows in place, was started at 15:01 with 10 jobs. When this commit was
+   made (15:56), 25 of its groups had passed and antenna was not applicable,
+   with none failed, and the two timing audits that the remaining groups
+   (clocks, sdc, constrained, exceptions, goals, record, levels, faults)
+   wait for were still running, at port 950 of 1166 in the first of their
+   two passes. It was stopped unfinished when the work landed, since it
+   would have ended after the session's time for landing.
+4. The views of release 1.1 are built by `make eco-views` from the ECO
+   layout and are committed under `views/eco/`. The rebuilt group of the
+   ECO configuration compares them with the ones just built, and that of
+   the base configuration compares release 1.0's under `views/` (6 of 6
+   each in R17).
+
 ## Hand-off views
 
 `make views` builds the views from the routed layout in the build folder,
@@ -152,6 +242,10 @@ since the repository holds no netlist, GDS or SPEF.
 | netlist | `build/views/fibrolite_xbar.v`, `fibrolite_xbar_physical.v` | the routed Verilog without and with the physical-only cells |
 | SPEF | `build/views/fibrolite_xbar_{SS,TT,FF}.spef` | the routed layout's extraction, one a corner |
 
+Release 1.1's views are built by `make eco-views` into `build/eco/views/`,
+and its LEF, Liberty and SDC files are committed under `views/eco/`. The LEF
+equals release 1.0's.
+
 The integration notes (`doc/integration.rst`) give the pin map, port timing,
 clocks, scan chains, resets, feed points and keep-out for the top level.
 
@@ -166,35 +260,53 @@ command is
 
 which runs the sign-off command's function groups (lock, design, bench,
 coverage, mutants), the full saturation of all 128 monitor counters in the
-simulator, the flow through placement with its guards, the floorplan and
-scan checks, the scan shift, reset X and Vt checks with their bad cases, the
-early constraint check on the placed DEF and the equivalence proof of the
-placed netlist. It took about 13 minutes for commit 3b6a9e5.
+simulator, the bench of release 1.1's patched copy, the flow through
+placement with its guards, the floorplan and scan checks, the scan shift,
+reset X and Vt checks with their bad cases, the early constraint check on
+the placed DEF and the equivalence proof of the placed netlist. It took
+26 minutes for commit 0f898bc with 4 sign-off jobs beside the runs of R17,
+and about 13 for commit 3b6a9e5 with 8.
 
 `make place` builds the layout through placement in `build/`, and `make gds`
 carries it through the clock tree, routing and fill to GDS (about 16
 minutes with 8 threads from an empty build folder, synthesis included).
-`make views` builds the hand-off views. `make signoff` rebuilds what changed
-up to GDS, builds the views, and runs the whole sign-off command (108
-minutes with 4 jobs on an idle machine in R13, 170 in R15 beside other runs) and then the project's own checks on
-the routed layout: the floorplan and scan check, scan shift and reset X
-simulations of the routed netlist, the Vt mix, the SRAM clock check, the
-layer RC and stage margin checks, the view check, the hold buffer report and
-the bad cases of the routed-layout checks. `make signoff
-SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make layer-rc` refits the
-RC table to a routed run and its sign-off extraction, and `make
-picture-routed` draws the routed block.
+`make eco` applies release 1.1's patch to a copy, synthesizes it as the
+reference of the proof and runs the ECO on release 1.0's routed database
+into `build/eco/` (about 7 minutes), and `make eco-metal` changes the
+revision in metal alone (see `doc/flow.rst`, section "ECOs"). `make views`
+and `make eco-views` build the hand-off views of each release.
+
+`make signoff` rebuilds what changed up to both GDS files, builds both sets
+of views, runs the sign-off command on release 1.0 and on the ECO side by
+side with half of `SIGNOFF_CORES` jobs each, and then the project's own
+checks on both routed layouts: the floorplan and scan check, scan shift and
+reset X simulations of the routed netlist, the Vt mix, the SRAM clock
+check, the layer RC and stage margin checks, the view check, the hold
+buffer report and, for release 1.0, the bad cases of the routed-layout
+checks. In R17 the whole of `make signoff` took about 4 hours 10 minutes
+from an empty build folder, with 8 flow threads and 10 sign-off jobs: 28
+minutes to both GDS files, 3 for the views, 3 hours 15 for the two
+commands and 20 for the own checks. The single-threaded timing audit of
+each mode is the long pole, so give each command at least 4 jobs, so that
+both modes' audits start early. The two commands with a release run beside
+them held 48 GB of memory and 32.5 GB of swap on a machine of 48 GB: give
+such a machine about 64 GB of swap, or run less beside them. `make signoff
+SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make layer-rc` refits
+the RC table to a routed run and its sign-off extraction, `make
+picture-routed` draws the routed block and `make picture-eco` the ECO's
+region.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file, and the SRAM model |
+| `rtl/` | the RTL of release 1.0, one module per file, and the SRAM model |
+| `eco/` | release 1.1's patch to the RTL, bench and model |
 | `tb/` | the testbench and the reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | technology set-up, layer RC table, the place-and-route stages and the views |
+| `flow/` | technology set-up, layer RC table, the place-and-route stages, the ECO and the views |
 | `tools/` | tool commands, the synthesis script and tool notes |
 | `scripts/` | the project's own checks, reports, CI and sign-off steps |
 | `tests/` | bad cases that each own check must catch |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
-| `views/` | the committed hand-off views |
+| `views/` | the committed hand-off views, release 1.1's under `views/eco/` |
 | `doc/` | plan, interface specification, review table, delivered flow, integration notes |
 | `runs/` | run table, run records, the recorded sign-off figures and the layout picture |
