@@ -216,3 +216,14 @@ writes it when run with ``--record``, and compares later runs with it.
      - \-
      - \-
      - cause of the ingress slack fall from R13 to R15
+   * - R20
+     - aad34c4
+     - both layouts built afresh, release run of the ECO configuration,
+       SIGNOFF PASS
+     - +16.8
+     - 0
+     - +7.5 (FF)
+     - \-
+     - 0
+     - 19,078
+     - release bars of release 1.1

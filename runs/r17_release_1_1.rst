@@ -158,9 +158,10 @@ would have ended after the session's time for landing.
 Unchecked
 ---------
 
-* The release bars of release 1.1 are not met. The first release run
-  failed on its record group alone, and the second did not end (see
-  Release run).
+* The release bars of release 1.1 are not met in this run. The first
+  release run failed on its record group alone, and the second did not end
+  (see Release run). A later release run on a fresh clone passed (run
+  R20).
 * The rtl group is not a full proof: 1,173 of 77,433 compare points of the
   ECO layout rest on 20,000 random cycles (1,108 on release 1.0's), among
   them ``u_mgmt.read_hold`` bits 0, 2 and 6 to 11. The equiv group proved
