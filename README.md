@@ -37,7 +37,7 @@ commit. None has been made since. Release 1.1's change is a patch,
 | Release | Commit | Change | Closing run | Sign-off | Release bars |
 |---|---|---|---|---|---|
 | 1.0 | 537238c (design, flow and views of 3b6a9e5) | the block | R15 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.1 | the commit of this README (design, flow and views of 0f898bc) | revision register at 0x82, by ECO on release 1.0's routed layout | R17 | SIGNOFF PASS | open: SIGNOFF FAIL on record alone, run again unfinished |
+| 1.1 | the commit of this README (design, flow and views of 0f898bc) | revision register at 0x82, by ECO on release 1.0's routed layout | R17 | SIGNOFF PASS | SIGNOFF PASS (R20) |
 
 ## Targets and results
 
@@ -77,7 +77,7 @@ figures that R15 recorded (see Release 1.0 below).
 | ECO size (goals) | 0 cells removed, 0 moved, at most 37 added and 64 nets rerouted | 0 removed, 0 moved, 0 resized, 37 added, 64 nets rerouted | met |
 | Hand-off views | rebuilt views equal the committed ones | rebuilt check 6 of 6 (byte for byte), own view check 0 faults | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups, and 29 for release 1.0 in the same run; own checks 19 of 19 | met |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF FAIL, 30 groups passed, record failed (no row of release 1.1 in `runs/signoff.csv` when judged); the run again did not end before this commit | open |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 groups passed, the record of R17's figures 18 of 18 (run R20, a fresh clone of commit aad34c4) | met |
 
 ## Closed and open
 
@@ -111,17 +111,15 @@ Closed:
   targets (layer RC and stage margins) met on each
 - the revision changed in metal alone (run R18): the frozen base layers,
   lvs, routing, rtl and drc groups pass
+- release 1.1's release bars: `signoff run signoff/fibrolite_xbar_eco.toml
+  --release` said SIGNOFF PASS on a fresh clone of commit aad34c4 with an
+  empty build folder, 31 groups passed, the record group among them (run
+  R20)
 
 Open:
 
 - `cells-estimate`, in `signoff/pending` with its figure: 87,712
   synthesized cells against the customer's estimate of 45,000 to 55,000.
-- release 1.1's release bars: the release run on R17's build failed on its
-  record group alone, since it was judged 46 seconds before the closing
-  command wrote release 1.1's rows to `runs/signoff.csv`, and a second one,
-  with the rows in place, did not end before the work landed (see Release
-  1.1 below). They stay open until a release run passes on the committed
-  `runs/signoff.csv`.
 
 Known weaknesses:
 
@@ -205,19 +203,18 @@ an empty build folder:
    project's own checks passed on both layouts, 19 of 19, with both
    correlation targets met on each: layer RC -3.7% and 18.5% (6,405 nets
    of the ECO layout, 6,402 of release 1.0's) and no stage margin escape.
-3. `signoff run signoff/fibrolite_xbar_eco.toml --release` on the same build
-   said SIGNOFF FAIL: 30 groups passed and record failed, since
-   `runs/signoff.csv` had no row for `fibrolite_xbar_eco` yet when the group
-   was judged (14:55:19); the closing command, started 14 minutes before it,
-   wrote those rows 46 seconds later. Every other group passed with the
-   closing run's figures. A second release run on the same build, with the
-   rows in place, was started at 15:01 with 10 jobs. When this commit was
-   made (15:56), 25 of its groups had passed and antenna was not applicable,
-   with none failed, and the two timing audits that the remaining groups
-   (clocks, sdc, constrained, exceptions, goals, record, levels, faults)
-   wait for were still running, at port 950 of 1166 in the first of their
-   two passes. It was stopped unfinished when the work landed, since it
-   would have ended after the session's time for landing.
+3. `signoff run signoff/fibrolite_xbar_eco.toml --release` said SIGNOFF
+   PASS in run R20, on a fresh clone of commit aad34c4 (0f898bc with
+   release 1.1's rows in `runs/signoff.csv` and documents) with an empty
+   build folder: `make eco-views` built both layouts, equal to R17's byte
+   for byte, and the release run passed 31 groups, the record group among
+   them (18 of 18 against R17's rows); antenna, levels and faults are not
+   applicable. It took 2 h 14 min with 14 jobs. Two earlier release runs on
+   R17's build did not give the verdict: the first said SIGNOFF FAIL on its
+   record group alone, judged 46 seconds before the closing command wrote
+   release 1.1's rows to `runs/signoff.csv`, with the other 30 groups
+   passed; the second was stopped unfinished at the end of that session,
+   with 25 groups passed and none failed (run record R17).
 4. The views of release 1.1 are built by `make eco-views` from the ECO
    layout and are committed under `views/eco/`. The rebuilt group of the
    ECO configuration compares them with the ones just built, and that of
@@ -265,7 +262,8 @@ placement with its guards, the floorplan and scan checks, the scan shift,
 reset X and Vt checks with their bad cases, the early constraint check on
 the placed DEF and the equivalence proof of the placed netlist. It took
 26 minutes for commit 0f898bc with 4 sign-off jobs beside the runs of R17,
-and about 13 for commit 3b6a9e5 with 8.
+22 for commit aad34c4 with 4 beside the release run of R20, and about 13
+for commit 3b6a9e5 with 8.
 
 `make place` builds the layout through placement in `build/`, and `make gds`
 carries it through the clock tree, routing and fill to GDS (about 16
@@ -291,7 +289,11 @@ each mode is the long pole, so give each command at least 4 jobs, so that
 both modes' audits start early. The two commands with a release run beside
 them held 48 GB of memory and 32.5 GB of swap on a machine of 48 GB: give
 such a machine about 64 GB of swap, or run less beside them. `make signoff
-SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make layer-rc` refits
+SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release run
+(`signoff run signoff/fibrolite_xbar_eco.toml -D build=build --release`)
+judges the record against the committed `runs/signoff.csv`, so start it
+only once that file holds the rows; after `make eco-views` it took 2 hours
+14 minutes with 14 jobs (R20). `make layer-rc` refits
 the RC table to a routed run and its sign-off extraction, `make
 picture-routed` draws the routed block and `make picture-eco` the ECO's
 region.
