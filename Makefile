@@ -18,11 +18,13 @@ CONFIG := signoff/$(TOP).toml
 RC_TABLE := flow/layer_rc.tcl
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS ?=
+# A grade's settings and stage files, none for the released layouts
+GRADE_FILES ?=
 
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation eco-source eco-bench eco-synth eco eco-views eco-signoff-command eco-check-floorplan eco-check-scan eco-check-xstate eco-check-vt eco-check-clock-arrival eco-check-rc eco-check-margins eco-check-views eco-report-hold eco-metal-source eco-metal eco-metal-signoff early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed picture-eco FORCE
+.PHONY: grade-source grade-bench grade-synth grade-place grade-groute grade grade-early grade-start-classes grade-classes grade-views grade-signoff-command grade-check-floorplan grade-check-scan grade-check-xstate grade-check-vt grade-check-clock-arrival grade-check-rc grade-check-margins grade-check-views grade-report-hold grade-check-routed-cases cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation eco-source eco-bench eco-synth eco eco-views eco-signoff-command eco-check-floorplan eco-check-scan eco-check-xstate eco-check-vt eco-check-clock-arrival eco-check-rc eco-check-margins eco-check-views eco-report-hold eco-metal-source eco-metal eco-metal-signoff early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed picture-eco FORCE
 
 all: place
 
@@ -36,22 +38,22 @@ $(STAMPS)/synth.sum: $(SETUP) FORCE
 	@$(SUM) $@ $(RTL) $(SDC_FUNC) $(SETUP) $(RC_TABLE) tools/synth.tcl
 
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
-	@$(SUM) $@ $(NETLIST) $(SETUP) $(SDC_FUNC) flow/settings.tcl flow/guards.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+	@$(SUM) $@ $(NETLIST) $(SETUP) $(SDC_FUNC) flow/settings.tcl flow/guards.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(GRADE_FILES)
 
 $(STAMPS)/place.sum: $(PNR)/1_floorplan.odb FORCE
-	@$(SUM) $@ $(PNR)/1_floorplan.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl
+	@$(SUM) $@ $(PNR)/1_floorplan.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl $(GRADE_FILES)
 
 $(STAMPS)/cts.sum: $(PNR)/2_place.odb FORCE
-	@$(SUM) $@ $(PNR)/2_place.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl
+	@$(SUM) $@ $(PNR)/2_place.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl $(GRADE_FILES)
 
 $(STAMPS)/groute.sum: $(PNR)/3_cts.odb FORCE
-	@$(SUM) $@ $(PNR)/3_cts.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/route.tcl
+	@$(SUM) $@ $(PNR)/3_cts.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/route.tcl $(GRADE_FILES)
 
 $(STAMPS)/route.sum: $(PNR)/4_groute.odb FORCE
-	@$(SUM) $@ $(PNR)/4_groute.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/route.tcl
+	@$(SUM) $@ $(PNR)/4_groute.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/route.tcl $(GRADE_FILES)
 
 $(STAMPS)/final.sum: $(PNR)/5_route.odb FORCE
-	@$(SUM) $@ $(PNR)/5_route.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/finish.tcl
+	@$(SUM) $@ $(PNR)/5_route.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/finish.tcl $(GRADE_FILES)
 
 $(STAMPS)/gds.sum: $(PNR)/6_final.odb FORCE
 	@$(SUM) $@ $(PNR)/6_final.def $(SETUP) flow/gds.py
@@ -101,7 +103,7 @@ $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 check-floorplan: $(PNR)/2_place.odb
 	$(FLOORPLAN_CHECK) $(PNR)/2_place.def
 
-check-guards: $(PNR)/2_place.odb
+check-guards: $(PNR)/2_place.odb grade-source
 	PNR_RUN="$(PNR_RUN)" tests/guards.sh
 
 check-scan: $(PNR)/2_place.odb
@@ -274,9 +276,144 @@ eco-metal: $(ECO_PNR)/6_final.gds eco-metal-source
 eco-metal-signoff: eco-metal
 	signoff run signoff/$(TOP)_eco_metal.toml -D build=$(BUILD) --only frozen,rtl,routing,drc,lvs --out $(BUILD)/signoff/$(TOP)_eco_metal -j $(SIGNOFF_CORES)
 
+# RELEASE 1.2
+# The 1.2 GHz grade: release 1.1's copy with the grade's revision, and both
+# modes' constraints with the core period and the crossings' one-period
+# bound at 833 ps. It is synthesized and laid out anew in $(BUILD)/grade by
+# the stages above, with the grade's settings after the block's.
+GRADE := $(BUILD)/grade
+GRADE_SOURCE := $(GRADE)/source
+GRADE_PERIOD_PS := 833
+GRADE_REVISION := 0102
+GRADE_CONFIG := signoff/$(TOP)_1200.toml
+GRADE_NETLIST := $(GRADE)/synth/$(TOP).v
+GRADE_PNR := $(GRADE)/pnr
+GRADE_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)_1200
+GRADE_SETTINGS := flow/grade_1200.tcl
+GRADE_STAGE_FILES := $(GRADE_SETTINGS) $(sort $(wildcard flow/grade_1200_*.tcl))
+
+$(GRADE_SOURCE)/content.sum: FORCE
+	@$(SUM) $@ $(ECO_INPUTS) Makefile
+
+grade-source: $(GRADE_SOURCE)/design.json
+$(GRADE_SOURCE)/design.json: $(ECO_SOURCE)/design.json $(GRADE_SOURCE)/content.sum
+	rm -rf $@ $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $(GRADE_SOURCE)/tests $(GRADE_SOURCE)/constraints
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(ECO_SOURCE)/constraints $(GRADE_SOURCE)/
+	sed -i "s/REVISION = 16'h0101;/REVISION = 16'h$(GRADE_REVISION);/" $(GRADE_SOURCE)/rtl/mgmt_port.v $(GRADE_SOURCE)/tb/xbar_model.sv
+	test "$$(grep -c "REVISION = 16'h$(GRADE_REVISION);" $(GRADE_SOURCE)/rtl/mgmt_port.v $(GRADE_SOURCE)/tb/xbar_model.sv | tr '\n' ' ')" = "$(GRADE_SOURCE)/rtl/mgmt_port.v:1 $(GRADE_SOURCE)/tb/xbar_model.sv:1 " \
+		|| { echo "grade-source: the revision is not set once in the RTL and once in the model"; exit 1; }
+	sed -i 's/\b909\b/$(GRADE_PERIOD_PS)/g' $(GRADE_SOURCE)/constraints/func.sdc $(GRADE_SOURCE)/constraints/shift.sdc
+	test "$$(grep -c '\b$(GRADE_PERIOD_PS)\b' $(GRADE_SOURCE)/constraints/func.sdc) $$(grep -c '\b$(GRADE_PERIOD_PS)\b' $(GRADE_SOURCE)/constraints/shift.sdc)" = "5 4" \
+		|| { echo "grade-source: the constraints do not hold the core period where expected"; exit 1; }
+	scripts/eco_design.py --clock clk=$(GRADE_PERIOD_PS) design.json $(GRADE_SOURCE) $@
+
+grade-bench: $(GRADE_SOURCE)/design.json
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/grade_bench -j $(SIGNOFF_CORES)
+
+$(STAMPS)/grade_synth.sum: $(GRADE_SOURCE)/design.json $(SETUP) FORCE
+	@$(SUM) $@ $(wildcard $(GRADE_SOURCE)/rtl/*.v) $(GRADE_SOURCE)/constraints/func.sdc $(SETUP) $(RC_TABLE) tools/synth.tcl
+
+grade-synth: $(GRADE_NETLIST)
+$(GRADE_NETLIST): $(STAMPS)/grade_synth.sum
+	mkdir -p $(GRADE)/synth
+	cd $(GRADE_SOURCE) && BUILD=$(abspath $(GRADE)) NETLIST=$(abspath $@) SETUP=$(abspath $(SETUP)) $(SYNTH_RUN) $(abspath tools/synth.tcl) > $(abspath $(GRADE)/synth/synth.log) 2>&1 \
+		|| (tail -30 $(GRADE)/synth/synth.log; exit 1)
+
+# The stages above run again with the grade's build folder, netlist,
+# constraints and settings. The technology set-up and the netlist are made
+# here, so the inner make takes them as they are.
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) SETUP=$(SETUP) NETLIST=$(GRADE_NETLIST) \
+	SDC_FUNC=$(GRADE_SOURCE)/constraints/func.sdc SDC_SHIFT=$(GRADE_SOURCE)/constraints/shift.sdc \
+	GRADE_SETTINGS=$(GRADE_SETTINGS) GRADE_FILES="$(GRADE_STAGE_FILES)" -o $(SETUP) -o $(GRADE_NETLIST)
+
+grade-place: $(GRADE_NETLIST) $(SETUP)
+	$(GRADE_MAKE) place
+
+grade-groute: $(GRADE_NETLIST) $(SETUP)
+	$(GRADE_MAKE) groute
+
+grade: $(GRADE_PNR)/6_final.odb
+$(GRADE_PNR)/6_final.odb: $(GRADE_NETLIST) $(SETUP) FORCE
+	$(GRADE_MAKE) gds
+
+# The grade's constraints held to its limits on its synthesized netlist,
+# before any layout: no taps are judged.
+grade-early: $(GRADE_NETLIST)
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --early $(GRADE_NETLIST) --out $(BUILD)/signoff/grade_early -j $(SIGNOFF_CORES)
+
+# Release 1.1's routed layout timed at the grade's period, one corner a
+# session, from the sign-off command's own extraction of it, with every
+# failing endpoint sorted by class. It needs a sign-off run of release 1.1.
+GRADE_ENV = BUILD=$(GRADE) SETUP=$(SETUP) SDC=$(GRADE_SOURCE)/constraints/func.sdc \
+	SDC_SHIFT=$(GRADE_SOURCE)/constraints/shift.sdc GRADE_SETTINGS=$(GRADE_SETTINGS)
+
+grade-start-classes: $(ECO_PNR)/6_final.odb $(GRADE_SOURCE)/design.json
+	mkdir -p $(GRADE)/start
+	for corner in SS TT FF; do \
+		env $(GRADE_ENV) CORNER=$$corner LAYOUT=$(ECO_PNR)/6_final.odb SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef \
+			RESULT=$(GRADE)/start/classes_$$corner.rpt $(PNR_RUN) scripts/classify_endpoints.tcl > $(GRADE)/start/classes_$$corner.log 2>&1 \
+			|| { tail -30 $(GRADE)/start/classes_$$corner.log; exit 1; }; \
+	done
+
+# The same classes on the grade's own routed layout and its sign-off extraction.
+grade-classes: $(GRADE_PNR)/6_final.odb $(GRADE_SIGNOFF_OUT)
+	for corner in SS TT FF; do \
+		env $(GRADE_ENV) CORNER=$$corner LAYOUT=$(GRADE_PNR)/6_final.odb SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/$$corner.spef \
+			RESULT=$(GRADE_PNR)/reports/classes_$$corner.rpt $(PNR_RUN) scripts/classify_endpoints.tcl > $(GRADE_PNR)/reports/classes_$$corner.log 2>&1 \
+			|| { tail -30 $(GRADE_PNR)/reports/classes_$$corner.log; exit 1; }; \
+	done
+
+grade-views: grade
+	mkdir -p $(GRADE)/views/logs
+	cp $(GRADE_PNR)/6_final.gds $(GRADE)/views/$(TOP).gds
+	LAYOUT=$(GRADE_PNR)/6_final.odb NETLIST_OUT=$(GRADE)/views/$(TOP).v $(PNR_RUN) scripts/write_netlist.tcl > $(GRADE)/views/logs/netlist.log 2>&1 || (tail -30 $(GRADE)/views/logs/netlist.log; exit 1)
+	for step in $(VIEW_STEPS); do \
+		env $(GRADE_ENV) LAYOUT=$(GRADE_PNR)/6_final.odb VIEW_DIR=$(GRADE)/views VIEW_STEP=$$step $(PNR_RUN) flow/views.tcl > $(GRADE)/views/logs/$$step.log 2>&1 || { tail -30 $(GRADE)/views/logs/$$step.log; exit 1; }; \
+	done
+
+grade-signoff-command: grade
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD) --out $(GRADE_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# OWN CHECKS ON THE GRADE'S LAYOUT
+GRADE_LOGIC := $(GRADE)/checks/6_final_logic.v
+$(GRADE_LOGIC): $(GRADE_PNR)/6_final.odb
+	mkdir -p $(GRADE)/checks
+	LAYOUT=$(GRADE_PNR)/6_final.odb NETLIST_OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(GRADE)/checks/6_final_logic.log 2>&1 || (tail -30 $(GRADE)/checks/6_final_logic.log; exit 1)
+
+grade-check-floorplan: $(GRADE_PNR)/6_final.odb
+	$(FLOORPLAN_CHECK) $(GRADE_PNR)/6_final.def
+
+grade-check-scan: $(GRADE_LOGIC)
+	SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" scripts/check_scan_shift.py --netlist $(GRADE_LOGIC) --work $(GRADE)/checks/scan_final
+
+grade-check-xstate: $(GRADE_LOGIC)
+	NETLIST=$(GRADE_LOGIC) SIM_CHECK="$(SIM_CHECK)" CELL_MODELS="$(CELL_MODELS)" scripts/check_xstate.py --work $(GRADE)/checks/xstate_final
+
+grade-check-vt: $(GRADE_PNR)/6_final.odb
+	scripts/check_vt_mix.py $(GRADE_PNR)/6_final.def
+
+grade-check-clock-arrival: $(GRADE_PNR)/6_final.odb
+	env $(GRADE_ENV) LAYOUT=$(GRADE_PNR)/6_final.odb SPEF=$(GRADE_PNR)/6_final.spef RESULT=$(GRADE_PNR)/reports/clock_arrival.rpt $(PNR_RUN) scripts/check_clock_arrival.tcl
+
+grade-check-rc: $(GRADE_PNR)/6_final.odb $(GRADE_SIGNOFF_OUT)
+	env $(GRADE_ENV) PNR_RUN="$(PNR_RUN)" scripts/check_rc_correlation.py --layout $(GRADE_PNR)/4_groute.odb --routes $(GRADE_PNR)/6_final.def --signoff $(GRADE_SIGNOFF_OUT) --work $(GRADE)/checks/rc_correlation
+
+grade-check-margins: $(GRADE_PNR)/6_final.odb $(GRADE_SIGNOFF_OUT)
+	env $(GRADE_ENV) scripts/check_stage_margins.py --stages $(GRADE_PNR)/reports --signoff $(GRADE_SIGNOFF_OUT)
+
+grade-check-views: grade-views
+	scripts/check_views.py --views $(GRADE)/views --def $(GRADE_PNR)/6_final.def --signoff $(GRADE_SIGNOFF_OUT)
+
+# The bad cases of the routed-layout checks, on the grade's layout and run.
+grade-check-routed-cases: $(GRADE_PNR)/6_final.odb $(GRADE_SIGNOFF_OUT)
+	env $(GRADE_ENV) PNR_RUN="$(PNR_RUN)" SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) tests/routed_cases.sh
+
+grade-report-hold: $(GRADE_PNR)/6_final.odb
+	env $(GRADE_ENV) LAYOUT=$(GRADE_PNR)/6_final.odb SPEF=$(GRADE_PNR)/6_final.spef RESULT=$(GRADE_PNR)/reports/hold_buffers.rpt $(PNR_RUN) scripts/report_hold_buffers.tcl
+
 # SIGN-OFF
 # The sign-off command, then the project's own checks on the routed layout.
-signoff: $(PNR)/6_final.gds $(ECO_PNR)/6_final.gds
+signoff: $(PNR)/6_final.gds $(ECO_PNR)/6_final.gds grade
 	BUILD=$(BUILD) CONFIG=$(CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff.sh
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.

@@ -136,6 +136,7 @@ foreach clock [all_clocks] {
         }
     }
 }
+grade_step cts_tree_built
 report_cts -out_file $report_dir/3_cts_tree.rpt
 
 # SRAM CLOCK BALANCE
@@ -354,7 +355,9 @@ report_scene_slack "clock tree, before repair" $report_dir/3_cts_slack_built.rpt
 # REPAIR
 # Setup repair keeps the hold buffers barred. They are freed for hold repair
 # alone, which then works on all four scenes.
+grade_step cts_before_repair
 repair_timing -setup -setup_margin $setup_margin
+grade_step cts_before_hold
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_buffers

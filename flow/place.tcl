@@ -17,6 +17,7 @@ set_dont_use [concat $dont_use $hold_buffers]
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 # GLOBAL PLACEMENT
+grade_step place_start
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
@@ -26,6 +27,7 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design
+grade_step place_repaired
 
 # DETAILED PLACEMENT
 detailed_placement

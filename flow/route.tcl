@@ -42,7 +42,9 @@ if {$route_step eq "global"} {
     # REPAIR
     global_route -start_incremental
     repair_design
+    grade_step groute_before_repair
     repair_timing -setup -setup_margin $setup_margin
+    grade_step groute_before_hold
     unset_dont_use $hold_buffers
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_buffers

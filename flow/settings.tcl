@@ -128,3 +128,13 @@ set margin_groute_ps 10.0             ;# ps, and at global route
 set route_time_limit 3600             ;# s of wall time, after which the router stops with what it has
 set sram_access_strip_layer M5
 set sram_access_strip {0.012 0.112}   ;# um inside the SRAM pin edge, closed while routing
+
+# GRADE
+# A grade of the block, such as the 1.2 GHz part, sets its own values after
+# these and may add work where a stage calls grade_step. Without one the
+# stages run as released.
+proc grade_step {name} {}
+set grade_settings [env_or_default GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+    source $grade_settings
+}

@@ -22,6 +22,8 @@ def main():
     parser.add_argument("design", help="design.json of the block")
     parser.add_argument("copy", help="folder of the patched copy")
     parser.add_argument("output")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PS",
+                        help="a clock of the copy with another period, in ps")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -34,6 +36,15 @@ def main():
     for key in ("files", "inc", "data"):
         design["bench"][key] = into_copy(design["bench"][key], copy)
     [design["model"]] = into_copy([design["model"]], copy)
+
+    # CLOCKS
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period.isdigit():
+            sys.exit(f"eco design: no clock {port} to set to {period} ps")
+        clocks[0]["period_ns"] = int(period) / 1000.0
+        clocks[0]["target_ns"] = int(period) / 1000.0
 
     with open(args.output, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -1,0 +1,173 @@
+# CLOCK
+# The 1.2 GHz grade times clk at 833 ps through its own copy of the
+# constraints. Every setting below differs from the block's for that grade.
+
+# REGISTER THRESHOLD VOLTAGE
+# Synthesis maps most flip-flops to RVT and repair never resizes a register.
+# An RVT scan flip-flop takes about 46 ps more from clock to output at SS
+# than its SLVT twin, which is most of what the allocator loop lacks at
+# 833 ps. Once the tree is built, the registers at either end of a path
+# that misses take SLVT, and those within the clock tree margin take LVT,
+# which has no cap on its share.
+set register_slvt_below 0.0           ;# ps of setup slack at SS
+set register_lvt_below 60.0           ;# ps, the clock tree stage margin
+set register_slvt_share_limit 25.0    ;# percent of cells, under the 35% cap with room for repair
+
+proc swap_register_vt {} {
+    global register_slvt_below register_lvt_below register_slvt_share_limit timing_modes synchronizer_first_stage
+    set_scene [lindex $timing_modes 0]_slow
+    set db [ord::get_db]
+    set flavours {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $register_lvt_below] {
+        set slack [sta::time_sta_ui [$path slack]]
+        set flavour [expr {$slack < $register_slvt_below ? "SL" : "L"}]
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[string match $synchronizer_first_stage [$inst getName]]} {
+                continue
+            }
+            if {![regexp {^(SDF[HL]x[0-9]+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base current]} {
+                continue
+            }
+            set rank [dict create R 0 L 1 SL 2]
+            set wanted $flavour
+            if {[dict exists $flavours $inst]} {
+                set earlier [lindex [dict get $flavours $inst] 1]
+                if {[dict get $rank $earlier] > [dict get $rank $wanted]} {
+                    set wanted $earlier
+                }
+            }
+            if {[dict get $rank $current] < [dict get $rank $wanted]} {
+                dict set flavours $inst [list $base $wanted]
+            }
+        }
+    }
+
+    set counts [dict create L 0 SL 0]
+    dict for {inst choice} $flavours {
+        lassign $choice base flavour
+        set master [$db findMaster ${base}_ASAP7_75t_$flavour]
+        if {$master eq "NULL" || $master eq ""} {
+            error "register threshold voltage: the kit has no ${base}_ASAP7_75t_$flavour"
+        }
+        $inst swapMaster $master
+        dict incr counts $flavour
+    }
+    puts "register threshold voltage: [dict get $counts SL] registers to SLVT, [dict get $counts L] to LVT"
+
+    set slvt 0
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        incr total
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set share [expr {100.0 * $slvt / $total}]
+    if {$share > $register_slvt_share_limit} {
+        error [format "register threshold voltage: SLVT at %.1f%% of cells, over %.1f%%" $share $register_slvt_share_limit]
+    }
+}
+
+# PORT BUFFERS
+# In run R19 hold repair took two port buffers as delay cells, and the weak
+# cell's slew on the wire to the input strip cost their inputs 24 ps of setup
+# at SS. Port buffers are therefore kept out of hold repair, which adds its
+# own delay cells beside them, and stay free for setup repair. The layout's
+# port buffers keep the names that placement gave them.
+proc port_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        error "port buffers: none found"
+    }
+    return $found
+}
+
+proc hold_port_buffers {held} {
+    set buffers [port_buffers]
+    foreach inst $buffers {
+        $inst setDoNotTouch $held
+    }
+    puts "port buffers: [llength $buffers] [expr {$held ? {kept out of} : {free for}}] repair"
+}
+
+# INPUT HOLD BUFFERS
+# Hold repair at the clock tree fixes an input path by whole delay cells, and
+# the ingress inputs came out of it with 40 ps of hold to spare at FF and
+# 85 ps less setup at SS. Before the repair at global route, each hold
+# buffer on a path from an input port is taken out where every path through
+# it keeps the hold margin at every fast scene without it. The repair that
+# follows puts back what the routed wires need.
+proc trim_input_hold_buffers {} {
+    global hold_margin timing_modes
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set starts [get_fanin -to [get_pins [$inst getName]/A] -startpoints_only -flat]
+        set from_inputs 1
+        foreach start $starts {
+            if {![$start is_top_level_port] || [get_property $start direction] ne "input"} {
+                set from_inputs 0
+                break
+            }
+        }
+        if {$from_inputs && [llength $starts]} {
+            lappend candidates [$inst getName]
+        }
+    }
+
+    set removed {}
+    foreach name $candidates {
+        set spare ""
+        foreach {mode file} $timing_modes {
+            set_scene ${mode}_fast
+            set slack [get_property [get_pins $name/Y] slack_min]
+            set delay [expr {min([get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise], \
+                [get_property [get_pins $name/Y] arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall])}]
+            set left [expr {$slack - $delay}]
+            if {$spare eq "" || $left < $spare} {
+                set spare $left
+            }
+        }
+        set_scene [lindex $timing_modes 0]_slow
+        if {$spare >= $hold_margin} {
+            lappend removed $name
+        }
+    }
+    if {[llength $removed]} {
+        remove_buffers {*}$removed
+    }
+    puts "input hold buffers: [llength $removed] of [llength $candidates] taken out"
+}
+
+# STEPS
+proc grade_step {name} {
+    switch $name {
+        cts_before_repair {
+            swap_register_vt
+        }
+        cts_before_hold -
+        groute_before_hold {
+            hold_port_buffers 1
+        }
+        groute_before_repair {
+            hold_port_buffers 0
+            trim_input_hold_buffers
+        }
+    }
+}
