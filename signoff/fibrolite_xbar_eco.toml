@@ -129,3 +129,29 @@ built = "$build/eco/views/fibrolite_xbar_func.sdc"
 [[rebuilt]]
 committed = "views/eco/fibrolite_xbar_shift.sdc"
 built = "$build/eco/views/fibrolite_xbar_shift.sdc"
+
+# Release 1.0's views, rebuilt in the same run as the ECO's start, so that a
+# run of this configuration alone also holds them to the committed ones.
+[[rebuilt]]
+committed = "views/fibrolite_xbar.lef"
+built = "$build/views/fibrolite_xbar.lef"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_SS.lib"
+built = "$build/views/fibrolite_xbar_SS.lib"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_TT.lib"
+built = "$build/views/fibrolite_xbar_TT.lib"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_FF.lib"
+built = "$build/views/fibrolite_xbar_FF.lib"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_func.sdc"
+built = "$build/views/fibrolite_xbar_func.sdc"
+
+[[rebuilt]]
+committed = "views/fibrolite_xbar_shift.sdc"
+built = "$build/views/fibrolite_xbar_shift.sdc"

@@ -118,7 +118,7 @@ Closed:
 
 Open:
 
-- `cells-estimate`, in `signoff/pending` with its figure: 87,712
+- `cells-estimate`, in `tb/pending` with its figure: 87,712
   synthesized cells against the customer's estimate of 45,000 to 55,000.
 
 Known weaknesses:
