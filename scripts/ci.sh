@@ -8,6 +8,7 @@ source scripts/steps.sh
 step bench make bench
 step saturation make saturation
 step eco-bench make eco-bench
+step grade-bench make grade-bench
 step flow make place
 step floorplan make check-floorplan
 step guards make check-guards

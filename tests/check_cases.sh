@@ -11,7 +11,7 @@ scratch=$build/checks/cases
 layout=$build/pnr/2_place.odb
 
 # Cases named as arguments run alone, every case otherwise.
-cases="scan_chain_cut credit_manager_no_reset vt_mix_slvt counter_wraps revision_wrong"
+cases="scan_chain_cut credit_manager_no_reset vt_mix_slvt counter_wraps revision_wrong grade_revision_wrong"
 selected="$*"
 for name in $selected; do
   if [[ " $cases " != *" $name "* ]]; then
@@ -128,6 +128,60 @@ if wanted revision_wrong; then
         passed=$((passed + 1))
       else
         echo "FAIL  revision_wrong: exit $status, $caught revision mismatches and $others others, see $scratch/revision_wrong.log"
+        failed=$((failed + 1))
+      fi
+    fi
+  fi
+fi
+
+# WRONG REVISION IN THE GRADE
+# The 1.2 GHz grade's copy (make grade-source) with its RTL's revision set
+# back to release 1.1's 0x0101, and the model's left at 0x0102. The
+# management run, at the grade's period from its design.json, must pass on
+# the copy as made and then fail on the reads of 0x82 alone. MAKEFLAGS is
+# dropped so that an outer make's flags do not reach the inner one.
+if wanted grade_revision_wrong; then
+  copy=$scratch/grade_revision_wrong
+  grade=$build/grade/source
+  mismatch='^BENCH FAIL cycle [0-9]+: management read of 0*82 returned 0101, expected one of 0102$'
+  if [ -z "${SIM_CHECK:-}" ]; then
+    echo "FAIL  grade_revision_wrong: SIM_CHECK must hold the simulator command"
+    failed=$((failed + 1))
+  elif ! env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory grade-source BUILD="$build" \
+      > "$scratch/grade_source.log" 2>&1; then
+    echo "FAIL  grade_revision_wrong: make grade-source failed, see $scratch/grade_source.log"
+    failed=$((failed + 1))
+  elif ! period=$(python3 -c 'import json, sys; [c] = [c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"]; print(c["period_ns"])' \
+      "$grade/design.json" 2> "$scratch/grade_period.log"); then
+    echo "FAIL  grade_revision_wrong: no period of clk in $grade/design.json, see $scratch/grade_period.log"
+    failed=$((failed + 1))
+  else
+    mkdir -p "$copy"
+    cp -r "$grade/rtl" "$grade/tb" "$copy/"
+    printf '%s\n' "$PWD/rtl/models/fakeregfile_128x64.v" "$PWD/tests/models/clock_gate_cells.v" "$copy"/rtl/*.v \
+      "$copy/tb/xbar_model.sv" "$copy/tb/fibrolite_xbar_tb.sv" > "$copy/files.f"
+    timeout 300 $SIM_CHECK "$copy/files.f" fibrolite_xbar_tb +test=mgmt +period_ns="$period" > "$scratch/grade_revision_good.log" 2>&1
+    status=$?
+    if [ "$(grep -c "REVISION = 16'h0102;" "$copy/rtl/mgmt_port.v" "$copy/tb/xbar_model.sv" | tr '\n' ' ')" != "$copy/rtl/mgmt_port.v:1 $copy/tb/xbar_model.sv:1 " ]; then
+      echo "FAIL  grade_revision_wrong: the grade's copy does not hold the revision 0x0102 once in the RTL and once in the model"
+      failed=$((failed + 1))
+    elif [ "$(tail -1 "$scratch/grade_revision_good.log")" != "BENCH PASS" ]; then
+      echo "FAIL  grade_revision_wrong: exit $status, the management run at $period ns does not pass on the good copy, see $scratch/grade_revision_good.log"
+      failed=$((failed + 1))
+    else
+      sed -i "s/REVISION = 16'h0102;/REVISION = 16'h0101;/" "$copy/rtl/mgmt_port.v"
+      timeout 300 $SIM_CHECK "$copy/files.f" fibrolite_xbar_tb +test=mgmt +period_ns="$period" > "$scratch/grade_revision_wrong.log" 2>&1
+      status=$?
+      caught=$(grep -Ec "$mismatch" "$scratch/grade_revision_wrong.log")
+      others=$(grep '^BENCH FAIL cycle' "$scratch/grade_revision_wrong.log" | grep -Evc "$mismatch")
+      if ! grep -q "REVISION = 16'h0101;" "$copy/rtl/mgmt_port.v"; then
+        echo "FAIL  grade_revision_wrong: the wrong revision could not be set in $copy/rtl/mgmt_port.v"
+        failed=$((failed + 1))
+      elif [ "$caught" -gt 0 ] && [ "$others" -eq 0 ] && [ "$(tail -1 "$scratch/grade_revision_wrong.log")" = "BENCH FAIL: $caught mismatches" ]; then
+        echo "PASS  grade_revision_wrong: caught at $period ns, $caught reads of 0x82 returned 0x0101 where 0x0102 was expected"
+        passed=$((passed + 1))
+      else
+        echo "FAIL  grade_revision_wrong: exit $status, $caught revision mismatches and $others others, see $scratch/grade_revision_wrong.log"
         failed=$((failed + 1))
       fi
     fi

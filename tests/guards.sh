@@ -81,6 +81,18 @@ run unconstrained_output 'unconstrained endpoint: .*egress0_valid' tests/guards.
 run shift_missing_port 'constraint matches nothing: .*ingress8_valid' tests/guards.tcl \
   LAYOUT="$layout" SDC_SHIFT=tests/cases/missing_port.sdc
 
+# GRADE CONSTRAINTS
+# The 1.2 GHz grade's copy of both modes, read on this layout, whose ports and
+# registers it shares.
+grade_constraints=$build/grade/source/constraints
+if [ -f "$grade_constraints/func.sdc" ] && [ -f "$grade_constraints/shift.sdc" ]; then
+  run grade_constraints pass tests/guards.tcl \
+    LAYOUT="$layout" SDC="$grade_constraints/func.sdc" SDC_SHIFT="$grade_constraints/shift.sdc"
+else
+  echo "FAIL  grade_constraints: missing $grade_constraints/func.sdc or shift.sdc (make grade-source first)"
+  failed=$((failed + 1))
+fi
+
 # STAGES
 # These two run the floorplan and placement stages themselves, in the scratch folder.
 run floorplan_missing_port 'constraint matches nothing: .*ingress8_valid' flow/floorplan.tcl \
