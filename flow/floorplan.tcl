@@ -238,6 +238,7 @@ place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer \
 
 # POWER GRID
 source $flow_dir/pdn.tcl
+grade_step floorplan_grid
 check_supplies VDD VSS -floorplanning
 
 # OUTPUT

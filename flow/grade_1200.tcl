@@ -2,26 +2,35 @@
 # The 1.2 GHz grade times clk at 833 ps through its own copy of the
 # constraints. Every setting below differs from the block's for that grade.
 
+# REPAIR
+# Setup repair at the clock tree and at global route aims at the global
+# route stage margin, so that the routed layout keeps the ground that the
+# flow's estimates lose against sign-off.
+set setup_margin 10.0
+
+# CLOCK TREE
+# The block's 30 ps bound left the tree at 29.5 ps of skew, 73 ps apart at
+# the registers as timed with the derates, so the allocator loop and the
+# input registers lost most of the difference. A bound of 15 ps gave 12.6 ps
+# (62 ps as timed) for 30 ps more insertion, and 5 ps more setup once routed.
+set clock_max_skew 15.0               ;# ps
+
 # REGISTER THRESHOLD VOLTAGE
 # Synthesis maps most flip-flops to RVT and repair never resizes a register.
-# An RVT scan flip-flop takes about 46 ps more from clock to output at SS
-# than its SLVT twin, which is most of what the allocator loop lacks at
-# 833 ps. Once the tree is built, the registers at either end of a path
-# that misses take SLVT, and those within the clock tree margin take LVT,
-# which has no cap on its share.
-set register_slvt_below 0.0           ;# ps of setup slack at SS
-set register_lvt_below 60.0           ;# ps, the clock tree stage margin
+# An RVT scan flip-flop takes about 99 ps from clock to output at SS where an
+# SLVT one takes 52 to 59 ps, which is most of what the allocator loop lacks
+# at 833 ps. Once the tree is built, the registers at either end of a path
+# within the clock tree margin take SLVT.
+set register_slvt_below 60.0          ;# ps of setup slack at SS, the clock tree stage margin
 set register_slvt_share_limit 25.0    ;# percent of cells, under the 35% cap with room for repair
 
 proc swap_register_vt {} {
-    global register_slvt_below register_lvt_below register_slvt_share_limit timing_modes synchronizer_first_stage
+    global register_slvt_below register_slvt_share_limit timing_modes synchronizer_first_stage
     set_scene [lindex $timing_modes 0]_slow
     set db [ord::get_db]
-    set flavours {}
+    set registers {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-            -slack_max $register_lvt_below] {
-        set slack [sta::time_sta_ui [$path slack]]
-        set flavour [expr {$slack < $register_slvt_below ? "SL" : "L"}]
+            -slack_max $register_slvt_below] {
         foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
             if {[$pin is_top_level_port]} {
                 continue
@@ -30,34 +39,18 @@ proc swap_register_vt {} {
             if {[string match $synchronizer_first_stage [$inst getName]]} {
                 continue
             }
-            if {![regexp {^(SDF[HL]x[0-9]+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base current]} {
-                continue
-            }
-            set rank [dict create R 0 L 1 SL 2]
-            set wanted $flavour
-            if {[dict exists $flavours $inst]} {
-                set earlier [lindex [dict get $flavours $inst] 1]
-                if {[dict get $rank $earlier] > [dict get $rank $wanted]} {
-                    set wanted $earlier
-                }
-            }
-            if {[dict get $rank $current] < [dict get $rank $wanted]} {
-                dict set flavours $inst [list $base $wanted]
+            if {[regexp {^(SDF[HL]x[0-9]+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+                dict set registers $inst $base
             }
         }
     }
-
-    set counts [dict create L 0 SL 0]
-    dict for {inst choice} $flavours {
-        lassign $choice base flavour
-        set master [$db findMaster ${base}_ASAP7_75t_$flavour]
+    dict for {inst base} $registers {
+        set master [$db findMaster ${base}_ASAP7_75t_SL]
         if {$master eq "NULL" || $master eq ""} {
-            error "register threshold voltage: the kit has no ${base}_ASAP7_75t_$flavour"
+            error "register threshold voltage: the kit has no ${base}_ASAP7_75t_SL"
         }
         $inst swapMaster $master
-        dict incr counts $flavour
     }
-    puts "register threshold voltage: [dict get $counts SL] registers to SLVT, [dict get $counts L] to LVT"
 
     set slvt 0
     set total 0
@@ -72,6 +65,7 @@ proc swap_register_vt {} {
         }
     }
     set share [expr {100.0 * $slvt / $total}]
+    puts [format "register threshold voltage: %d registers to SLVT, SLVT at %.1f%% of cells" [dict size $registers] $share]
     if {$share > $register_slvt_share_limit} {
         error [format "register threshold voltage: SLVT at %.1f%% of cells, over %.1f%%" $share $register_slvt_share_limit]
     }
@@ -155,9 +149,15 @@ proc trim_input_hold_buffers {} {
     puts "input hold buffers: [llength $removed] of [llength $candidates] taken out"
 }
 
+# POWER GRID
+source [file join [file dirname [file normalize [info script]]] grade_1200_grid.tcl]
+
 # STEPS
 proc grade_step {name} {
     switch $name {
+        floorplan_grid {
+            share_m8_with_ground
+        }
         cts_before_repair {
             swap_register_vt
         }
