@@ -227,3 +227,36 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0
      - 19,078
      - release bars of release 1.1
+   * - R21
+     - f8d8084
+     - release 1.1's routed layout (R20) timed at 833 ps at every corner
+     - -59.4
+     - -33,955
+     - +7.4 (FF)
+     - \-
+     - \-
+     - \-
+     - where the grade's time goes, by class of endpoint
+   * - R22
+     - f8d8084
+     - the grade laid out with the block's settings, sign-off slack,
+       clocks and electrical groups
+     - +9.6
+     - 0
+     - +7.3 (FF)
+     - 37 gcell edges, 2 tracks at most
+     - 0 (router)
+     - 19,389
+     - what the period alone gives, port buffers taken as delay cells
+   * - R23
+     - R22's placement, trial settings
+     - the grade's settings in three trials to global route, trial 2 to
+       sign-off slack
+     - +18.8 (trial 2)
+     - 0
+     - +6.5 (FF, trial 2)
+     - 36 gcell edges on M6, 1 track (trial 2)
+     - 0 (router)
+     - 19,409 (trial 2)
+     - SLVT registers, port buffers out of hold repair, repair aim, tree
+       skew bound
