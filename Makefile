@@ -24,7 +24,7 @@ GRADE_FILES ?=
 export BUILD THREADS SETUP NETLIST
 export SDC := $(SDC_FUNC)
 
-.PHONY: grade-source grade-bench grade-synth grade-place grade-groute grade grade-early grade-start-classes grade-classes grade-views grade-signoff-command grade-check-floorplan grade-check-scan grade-check-xstate grade-check-vt grade-check-clock-arrival grade-check-rc grade-check-margins grade-check-views grade-report-hold grade-check-routed-cases cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation eco-source eco-bench eco-synth eco eco-views eco-signoff-command eco-check-floorplan eco-check-scan eco-check-xstate eco-check-vt eco-check-clock-arrival eco-check-rc eco-check-margins eco-check-views eco-report-hold eco-metal-source eco-metal eco-metal-signoff early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed picture-eco FORCE
+.PHONY: grade-source grade-bench grade-synth grade-place grade-groute grade grade-early grade-start-classes grade-classes grade-views grade-signoff-command grade-check-floorplan grade-check-scan grade-check-xstate grade-check-vt grade-check-clock-arrival grade-check-rc grade-check-margins grade-check-views grade-report-hold grade-check-routed-cases cts groute route final gds check-scan check-xstate check-vt check-cases check-guards picture ci all setup synth floorplan place check-floorplan bench saturation eco-source eco-bench eco-synth eco eco-views eco-signoff-command eco-check-floorplan eco-check-scan eco-check-xstate eco-check-vt eco-check-clock-arrival eco-check-rc eco-check-margins eco-check-views eco-report-hold eco-metal-source eco-metal eco-metal-signoff early equiv ci signoff signoff-command check-final-floorplan check-final-scan check-final-xstate check-final-vt check-clock-arrival check-routed-cases check-rc check-margins layer-rc clean views check-views report-hold picture-routed picture-eco picture-grade FORCE
 
 all: place
 
@@ -460,6 +460,12 @@ picture: $(PNR)/2_place.odb
 picture-routed: $(PNR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT=$(PNR)/6_final.def IMAGE=$(PNR)/reports/routed.png openroad -no_init -exit flow/picture.tcl
 	magick $(PNR)/reports/routed.png -resize 440x -colors 64 $(PNR)/reports/routed_small.png
+
+# The grade's routed layout, drawn as release 1.0's is. The reduced copy is
+# runs/grade_routed.png.
+picture-grade: $(GRADE_PNR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(GRADE_PNR)/6_final.def IMAGE=$(GRADE_PNR)/reports/routed.png openroad -no_init -exit flow/picture.tcl
+	magick $(GRADE_PNR)/reports/routed.png -resize 440x -colors 64 $(GRADE_PNR)/reports/routed_small.png
 
 # Release 1.1's ECO: the 15 x 21 um region around the management port's
 # read_hold registers, with the cells that the ECO added picked out. The
