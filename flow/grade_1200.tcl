@@ -8,6 +8,14 @@
 # flow's estimates lose against sign-off.
 set setup_margin 10.0
 
+# STAGE MARGINS
+# Measured on the grade's own layout and sign-off run (run R26): placement
+# ran up to 217.3 ps ahead of sign-off on the endpoints near the worst, and
+# the clock tree 94.8 ps, against the block's 194 and 59. Global route needed
+# 1.4 ps, so its margin stays the block's 10 ps.
+set margin_place_ps 220.0
+set margin_cts_ps 95.0
+
 # CLOCK TREE
 # The block's 30 ps bound left the tree at 29.5 ps of skew, 73 ps apart at
 # the registers as timed with the derates, so the allocator loop and the
@@ -20,8 +28,8 @@ set clock_max_skew 15.0               ;# ps
 # An RVT scan flip-flop takes about 99 ps from clock to output at SS where an
 # SLVT one takes 52 to 59 ps, which is most of what the allocator loop lacks
 # at 833 ps. Once the tree is built, the registers at either end of a path
-# within the clock tree margin take SLVT.
-set register_slvt_below 60.0          ;# ps of setup slack at SS, the clock tree stage margin
+# within the block's clock tree margin take SLVT.
+set register_slvt_below 60.0          ;# ps of setup slack at SS
 set register_slvt_share_limit 25.0    ;# percent of cells, under the 35% cap with room for repair
 
 proc swap_register_vt {} {

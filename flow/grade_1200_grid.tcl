@@ -6,8 +6,8 @@
 # 40 nm gap between them stays. The via arrays to M9 follow the new widths.
 set m8_share_east 57.78               ;# um, between the third VSS bump strap and the next VDD strap
 set m8_share_step 0.1                 ;# um by which a widened VSS strap stops short of that line
-set m8_rail_strap_widths {VSS 0.32 VDD 0.14}
-set m8_bar_strap_widths {VSS 0.424 VDD 0.264}
+set m8_rail_strap_widths {VSS 0.32 VDD 0.14}     ;# rails stand 0.27 apart
+set m8_bar_strap_widths {VSS 0.424 VDD 0.264}   ;# SRAM bars stand 0.384 apart
 
 proc m8_boxes {shape} {
     set boxes {}
@@ -222,95 +222,4 @@ proc share_m8_with_ground {} {
         }
     }
     utl::report "M8 share: $narrowed VDD straps narrowed, $widened VSS strap segments widened with $arrays_redrawn via arrays, west of x = $m8_share_east um"
-}
-
-# RAIL STACKS
-# VSS rails reach M8 only under the VSS straps of M9 and near the SRAM
-# halos, so a strong cell halfway between two VSS straps pulls its current
-# 2.7 um along the rail. West of the line each VSS rail gets one more M2 to
-# M8 stack under every VDD strap, a copy of its own stack under the nearest
-# VSS strap without the via to M9. The copies stand in the track of the VDD
-# stacks, which already cut it every 0.54 um on M3, M5 and M7.
-set rail_stack_east 45.63             ;# um, the first VSS strap under a bump
-
-proc add_ground_rail_stacks {} {
-    global rail_stack_east
-    set block [ord::get_db_block]
-    set east [ord::microns_to_dbu $rail_stack_east]
-    set clearance [ord::microns_to_dbu 0.45]
-    set wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
-
-    set vdd_straps {}
-    foreach port [[$block findNet VDD] getBTerms] {
-        foreach pin [$port getBPins] {
-            foreach box [$pin getBoxes] {
-                if {[[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX] && [$box xMax] < $east} {
-                    lappend vdd_straps [expr {([$box xMin] + [$box xMax]) / 2}]
-                }
-            }
-        }
-    }
-
-    # Rails, and the stacks on them by rail and place
-    set rails {}
-    set stacks {}
-    set parts {}
-    foreach shape [concat {*}[lmap net_wire [[$block findNet VSS] getSWires] {$net_wire getWires}]] {
-        if {[$shape isVia]} {
-            set via [$shape getBlockVia]
-            if {$via eq "NULL"} {
-                set via [$shape getTechVia]
-            }
-            set bottom [[$via getBottomLayer] getName]
-            lassign [$shape getViaXY] x y
-            if {$bottom eq "M2"} {
-                dict lappend stacks $y $x
-            }
-            if {$bottom in {M2 M3 M4 M5 M6 M7}} {
-                dict lappend parts $x,$y [list via $via 0 0]
-            }
-        } elseif {[$shape getWireShapeType] eq "DRCFILL"} {
-            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-            dict lappend parts $x,$y [list fill [$shape getTechLayer] [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
-                [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]]
-        } elseif {[[$shape getTechLayer] getName] eq "M2" && [$shape getWireShapeType] eq "FOLLOWPIN"} {
-            lappend rails [list [$shape xMin] [$shape xMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
-        }
-    }
-
-    set added 0
-    foreach rail $rails {
-        lassign $rail x1 x2 y
-        if {![dict exists $stacks $y]} {
-            continue
-        }
-        set on_rail [dict get $stacks $y]
-        foreach x $vdd_straps {
-            if {$x - $clearance < $x1 || $x + $clearance > $x2} {
-                continue
-            }
-            set nearest ""
-            foreach other $on_rail {
-                if {$nearest eq "" || abs($other - $x) < abs($nearest - $x)} {
-                    set nearest $other
-                }
-            }
-            if {abs($nearest - $x) < $clearance || ![dict exists $parts $nearest,$y]} {
-                continue
-            }
-            foreach part [dict get $parts $nearest,$y] {
-                if {[lindex $part 0] eq "via"} {
-                    odb::dbSBox_create $wire [lindex $part 1] $x $y STRIPE
-                } else {
-                    lassign $part kind layer left bottom right top
-                    odb::dbSBox_create $wire $layer [expr {$x + $left}] [expr {$y + $bottom}] \
-                        [expr {$x + $right}] [expr {$y + $top}] DRCFILL
-                }
-            }
-            lappend on_rail $x
-            incr added
-        }
-    }
-    utl::report "Rail stacks: $added added on VSS rails under the VDD straps west of x = $rail_stack_east um"
 }
