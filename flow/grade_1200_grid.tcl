@@ -29,41 +29,6 @@ proc m8_boxes {shape} {
     return $boxes
 }
 
-# Via array between M8 and M9 of the given size, at the kit's cut pitch.
-# The name and the cut pattern are those of the arrays that the grid script
-# draws, so an array of the same size is shared.
-proc m8_m9_array {width height} {
-    global m8_m9_cut_pitch
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set name "m8_m9_${width}_${height}"
-    set via [$block findVia $name]
-    if {$via ne "NULL"} {
-        return $via
-    }
-    set cut_size [ord::microns_to_dbu 0.04]
-    set cut_pitch [ord::microns_to_dbu $m8_m9_cut_pitch]
-    set enclosure [ord::microns_to_dbu 0.02]
-    set via [odb::dbVia_create $block $name]
-    set left [expr {-$width / 2}]
-    set bottom [expr {-$height / 2}]
-    foreach layer {M8 M9} {
-        odb::dbBox_create $via [$tech findLayer $layer] $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]
-    }
-    set columns [expr {($width - 2 * $enclosure - $cut_size) / $cut_pitch + 1}]
-    set rows [expr {($height - 2 * $enclosure - $cut_size) / $cut_pitch + 1}]
-    set first_x [expr {-(($columns - 1) * $cut_pitch + $cut_size) / 2}]
-    set first_y [expr {-(($rows - 1) * $cut_pitch + $cut_size) / 2}]
-    for {set row 0} {$row < $rows} {incr row} {
-        for {set column 0} {$column < $columns} {incr column} {
-            set x [expr {$first_x + $column * $cut_pitch}]
-            set y [expr {$first_y + $row * $cut_pitch}]
-            odb::dbBox_create $via [$tech findLayer V8] $x $y [expr {$x + $cut_size}] [expr {$y + $cut_size}]
-        }
-    }
-    return $via
-}
-
 proc share_m8_with_ground {} {
     global m8_share_east m8_share_step m8_rail_strap_width m8_bar_strap_width \
         m8_rail_strap_widths m8_bar_strap_widths m8_spacing m8_short_edge_spacing
@@ -131,7 +96,7 @@ proc share_m8_with_ground {} {
                     continue
                 }
                 odb::dbSBox_destroy $via_shape
-                odb::dbSBox_create $wire [m8_m9_array [expr {$via_x2 - $via_x1}] [expr {2 * $half}]] $via_x $y STRIPE
+                odb::dbSBox_create $wire [crossing_via [expr {$via_x2 - $via_x1}] [expr {2 * $half}]] $via_x $y STRIPE
                 set redrawn($via_shape) 1
             }
         }
@@ -215,7 +180,7 @@ proc share_m8_with_ground {} {
                     continue
                 }
                 odb::dbSBox_destroy $via_shape
-                odb::dbSBox_create $wire [m8_m9_array [expr {$via_x2 - $via_x1}] [expr {2 * $half}]] $via_x $y STRIPE
+                odb::dbSBox_create $wire [crossing_via [expr {$via_x2 - $via_x1}] [expr {2 * $half}]] $via_x $y STRIPE
                 set redrawn($via_shape) 1
                 incr arrays_redrawn
             }
