@@ -358,3 +358,115 @@ The following were recomputed and found sound:
 * the throttle path within 8 cycles (throttle run) and the idle latency of 8
   cycles (latency run)
 * a static drop near 5 mV with M9 via stacks every 20 um or less
+
+Release 1.2
+-----------
+
+The plan's section on release 1.2, the 1.2 GHz grade, was reviewed in the
+same way against the requirements, the whole design and release 1.1's
+routed layout timed at 833 ps. G1 to G5 were accepted and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.1's patch leaves the locked bench model answering 0x0101
+       at 0x82, while the grade's RTL answers 0x0102. The management run,
+       gate-level simulation and the mutants would all fail on the reads
+       of 0x82.
+     - high
+     - ``make grade-source`` sets ``REVISION`` to 0x0102 in the RTL and in
+       the model of the grade's copy. The revision patch is locked beside
+       the testbench, so the grade's bench differs from release 1.1's in
+       that value alone.
+     - ``make grade-bench`` in CI, the bad case ``grade_revision_wrong``
+       (0x0101 in the grade's RTL is caught at 0.833 ns, where 2 reads of
+       0x82 return 0x0101 against 0x0102), and the bench and gatesim
+       groups of the grade's whole sign-off run R26, where the core reset
+       run stays open (see below)
+   * - G2
+     - Timed with 5% OCV on release 1.1's layout, the allocator loop's
+       launch clock arrives at 304 ps and its capture clock at 252 ps.
+       Without derates they differ by about 24 ps, and the rest is derate
+       on the unshared clock path. Equal leaf depth then gains about
+       25 ps, not 52, and the loop stays near -34 ps at 833 ps.
+     - high
+     - The plan budgets the loop at -34 ps after the tree and looks for
+       the rest in shared leaf drivers, threshold voltage and placement.
+     - run R21 (release 1.1's routed layout at 833 ps, loop at -59.4 ps,
+       launch 306.1 ps and capture 252.9 ps through 5 buffers each,
+       9.3 ps of common path credit), and the grade's runs R22 and R23, in
+       which SLVT registers and a tree skew bound of 15 ps took the loop
+       out of the ten worst paths
+   * - G3
+     - The input registers' leaves arrive 20 ps after the mean clock
+       arrival, which gives their paths 20 ps of setup credit. Moving
+       their clock to the mean takes the ingress inputs from -46 to about
+       -66 ps, and hold at FF must still be met with a minimum input delay
+       of 0 ps.
+     - high
+     - Each input path is budgeted as one window, setup at SS against
+       500 ps and hold at FF against 0 ps. The register's clock is offset
+       within the port skew limit of 41.7 ps where the window needs it.
+       The port buffer keeps its drive, and hold repair may not take it as
+       a delay cell, which cost 24 ps in run R19.
+     - runs R21 (ingress inputs at -46.1 ps on release 1.1's layout at
+       833 ps), R22 (371 port buffers taken as delay cells) and R23, and
+       the slack, clocks and electrical groups of R26
+   * - G4
+     - Three sign-off commands of up to 16 GB each fill the machine's
+       48 GB and take up to 10.5 hours one after another. A layout built
+       at a thread count other than R17's 8 need not repeat R17's DEF.
+     - medium
+     - ``make signoff`` judges the two current parts,
+       ``fibrolite_xbar_eco`` and ``fibrolite_xbar_1200``, side by side.
+       Release 1.0's layout is held by the ECO configuration's frozen table
+       and its MD5, and its views by that configuration's rebuilt group,
+       which now compares release 1.0's committed views too. Layouts are
+       built at 8 threads. The grade's changes stay in files of its own,
+       and a frozen script gains a setting only where both older layouts
+       stay the same byte for byte.
+     - the MD5s of both older DEFs after each frozen script gained the
+       grade's steps (commits f8d8084 and 0c1b90a); the frozen and rebuilt
+       groups of the ECO configuration in the closing run, which has not
+       run yet
+   * - G5
+     - Eight requests a cycle at 833 ps are 9.604 requests a ns whether
+       the setup slack is +5 or -34 ps, so a throughput goal at the
+       constrained period passes with a listed setup miss.
+     - medium
+     - The locked goal is
+       ``bench_requests_per_cycle / (period_ns - setup_slack_ns)``, at
+       least 9.6.
+     - the goals group of R26
+
+The following were recomputed or checked and found sound:
+
+* the plan's estimates at 833 ps of -59 ps on the allocator loop and -46 ps
+  on the ingress inputs
+* the port skew limit of 41.65 ps
+* the workload power of about 108 mW and the VSS drop of 2.03 to 2.06% on
+  release 1.1's grid
+* the two limits files, which differ only in the period and the throughput
+  goal
+* the die, the cell ceiling, and the management and shift periods
+* the locked bench, which takes ``+period_ns`` and so runs at 0.833 ns
+* ``pins``, ``pin_order`` and ``outline`` as keys of the frozen table
+* the ``*`` row of the pending list, which lets the list move to
+  ``tb/pending``
+
+One more fault was found after the review, in the locked testbench. Its
+core_reset run sets a monitor window of 5,400 core cycles so that it reads
+every snapshot within one window, and its 131 management reads take a
+fixed time on the 5 ns management clock. At 0.833 ns the last read (0x33)
+ends in core cycle 12,146, after the window has turned over at 12,045, and
+it reads the new window's 0. The run passes at 0.85 ns and above, and at
+0.833 ns with a window of 6,400 cycles. The RTL behaves as the interface
+specification says. The testbench is locked for release 1.2, so the run
+stays open for the grade in ``tb/pending``.

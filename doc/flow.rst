@@ -718,6 +718,170 @@ What the method cannot do
   and may move nearby wires and clock trunks. The frozen check counts those
   nets as rerouted.
 
+The 1.2 GHz grade
+-----------------
+
+Release 1.2 is the block at 833 ps (plan, section "Release 1.2: the 1.2 GHz
+grade"). It runs the same stages as the block from its own synthesis, in
+``BUILD/grade``. ``make grade-source`` copies release 1.1's patched source,
+sets ``REVISION`` to 0x0102 in the RTL and the model, and writes both modes'
+constraints with the core period and the one-period bounds at 833 ps.
+``make grade`` then calls the block's stages with the grade's netlist,
+constraints and build folder, and with ``GRADE_SETTINGS`` naming
+``flow/grade_1200.tcl``. ``flow/settings.tcl`` sources that file after its
+own values, and the stages call ``grade_step`` at named points
+(``floorplan_grid``, ``place_start``, ``place_repaired``,
+``cts_tree_built``, ``cts_before_repair``, ``cts_before_hold``,
+``groute_before_repair`` and ``groute_before_hold``), which does nothing
+for the released layouts. Their DEFs kept R17's MD5s after each of these
+steps was added. The grade's stamps also hold its settings files, so a
+change there redoes its stages from the floorplan.
+
+Each setting of the grade answers a cause seen at 833 ps (runs R21 to R26):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Setting
+     - Block
+     - Grade
+   * - tree skew bound
+     - 30 ps
+     - 15 ps
+   * - setup repair aim
+     - 0 ps
+     - 10 ps, the global route margin
+   * - register threshold voltage
+     - as synthesized, mostly RVT
+     - SLVT at both ends of every path within 60 ps after the tree
+   * - port buffers in hold repair
+     - free
+     - dont-touch
+   * - delay cells on input paths
+     - as repaired
+     - taken out before the repair at global route where hold keeps its
+       margin without them
+   * - M8 west of x = 57.78 um
+     - VDD and VSS straps of equal width
+     - VSS straps widened and VDD straps narrowed
+   * - signal pins
+     - placed by the pin placer
+     - as in release 1.1's committed LEF
+   * - stage margins (placement, clock tree, global route)
+     - 200, 60 and 10 ps
+     - 220, 95 and 10 ps
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder kept the block's tree within 30 ps of skew, which the
+derates on the unshared branches spread to 73 ps between registers at SS.
+The allocator loop and the input registers lose most of that. The grade
+bounds the tree at 15 ps, which gave 12.6 ps of skew and 62 ps as timed,
+for about 30 ps more insertion delay. The loop's registers already sit at
+the same depth (five buffers on either side in R21), so no other change was
+made to the tree. The SRAM clock buffers are balanced as in the block.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Repair changes the threshold voltage of logic cells but never of a
+register, and synthesis maps most flip-flops to RVT, whose clock to output
+at SS is about 99 ps against 52 to 59 ps for SLVT. After the tree is built,
+``swap_register_vt`` takes the registers at both ends of every path with
+less than 60 ps of setup slack at SS to the SLVT twin of the same size,
+and stops the stage if SLVT would pass 25% of the cells. In R26 it swapped
+2,649 registers, and the routed grade holds 12.7% SLVT. Hold at FF is then
+repaired with the registers in place. With its launching registers on SLVT
+the allocator loop reached +22.4 ps at sign-off, from -59.4 ps on release
+1.1's layout, and the tree shared 25.4 ps of its clock path, against
+9.3 ps.
+
+Input windows
+~~~~~~~~~~~~~
+
+An input path is one window: setup at SS against the 500 ps input delay
+and hold at FF against 0 ps, both counted from the mean clock arrival. The
+input registers sit on ungated leaves, about 20 ps before the mean at SS
+and about 3 ps after it at FF, because the mean lies on gated branches
+whose RVT clock gate slows more at SS. Hold repair therefore adds delay
+cells at FF that cost setup at SS, about 50 ps each.
+
+- The port buffers keep their drive. They are dont-touch for hold repair at
+  the clock tree and at global route, which puts its delay cells beside
+  them, and free for setup repair.
+- Before the repair at global route, each delay cell on a path from an
+  input port is taken out where every path through it keeps the hold
+  margin at each fast scene without it. The repair then adds back what the
+  global routes need.
+
+The input registers' clock is not moved. In R26 they still sit about
+28 ps after the port reference at FF, so the input paths hold 1,652 of the
+grade's 3,646 hold buffers, and its worst setup path is an ingress input
+with four delay cells behind its port buffer (+11.7 ps). Setup repair, for
+which the port buffers stay free, sized 609 of them down to ``BUFx3`` RVT
+where their paths had slack. Whether the input registers keep within the
+port skew limit of 41.65 ps is for the clocks group, which had not
+finished in R26.
+
+Pins
+~~~~
+
+The pin placer places each edge's pins in port order, but where along the
+edge follows the netlist, so the grade's own netlist moved 661 of the
+1,169 signal pins (run R25). ``place_drop_in_pins`` therefore places every
+signal pin as release 1.1's committed abstract gives it, before global
+placement, and the grade's LEF comes out equal to release 1.1's. The
+pins cost the grade about 8 ps of setup at sign-off (R25 against R26).
+
+Power grid
+~~~~~~~~~~
+
+The same grid drops VSS by 2.03% (14.2 mV) at the grade's workload power
+of 106 mW, against 1.89% at 909 ps. The VSS bumps nearest the west edge
+stand at x = 50 um, while VDD has a bump column over the SRAMs, so the west
+strip and the SRAM halos draw their VSS current along the rails to the
+nearest VSS strap. West of x = 57.78 um every M8 VSS strap is widened and
+every VDD strap narrowed by the same amount about its centre line (rail
+straps to 0.32 and 0.14 um, SRAM bar straps to 0.424 and 0.264 um), so the
+40 nm gap and the via arrays to M9 stay in step. M8 holds no signals, so
+no track is lost. The M9 straps, the ring and the feed points are the
+block's. On release 1.1's routed layout with the grade's power, this took
+VSS from 14.2 to 12.1 mV (1.73%) and VDD from 7.44 to 8.39 mV (1.20%)
+(run R24). On the grade's own layout VSS read 1.70% (11.9 mV) and VDD 1.25% (8.77 mV) (run R26).
+
+Stage margins
+~~~~~~~~~~~~~
+
+The grade's stage margins are written from its own run R26 and set in its
+settings file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Needed (R26)
+     - Written
+     - Escapes
+   * - placement
+     - 217.3 ps
+     - 220 ps
+     - 0
+   * - clock tree
+     - 94.8 ps
+     - 95 ps
+     - 0
+   * - global route
+     - 1.4 ps
+     - 10 ps
+     - 0
+
+Placement and the clock tree run further ahead of sign-off than in the
+block (194 and 59 ps), because repair after them does more at 833 ps.
+Global route stays within the block's 10 ps, so the route entry and the
+repair aim are unchanged.
+
 Running it
 ----------
 
@@ -738,9 +902,10 @@ thread count (8 by default).
    * - ``gds``
      - the GDS, and every stage before it
    * - ``signoff``
-     - the GDS of release 1.0 and of the ECO, then the sign-off command on
-       both side by side, with half of ``SIGNOFF_CORES`` jobs each, and the
-       project's own checks on both layouts
+     - the GDS of release 1.0, of the ECO and of the grade, their views,
+       then the sign-off command on release 1.1 and on the grade side by
+       side, with half of ``SIGNOFF_CORES`` jobs each, and the project's own
+       checks on both layouts
    * - ``signoff-command``
      - the sign-off command alone, into ``SIGNOFF_OUT``
    * - ``check-rc``, ``check-margins``
@@ -763,6 +928,15 @@ thread count (8 by default).
      - the sign-off command and the project's own checks on the ECO layout
    * - ``eco-metal``, ``eco-metal-signoff``
      - the revision changed in metal alone, and its judgement
+   * - ``grade-source``, ``grade-bench``, ``grade-early``
+     - the grade's copy, its bench and its early check on its netlist
+   * - ``grade``, ``grade-views``
+     - the grade's layout in ``BUILD/grade`` with its GDS, and its views
+   * - ``grade-signoff-command``, ``grade-check-*``, ``grade-classes``
+     - the sign-off command, the project's own checks and the endpoint
+       classes on the grade's layout
+   * - ``grade-start-classes``
+     - release 1.1's routed layout timed at 833 ps, by class of endpoint
 
 Each stage writes its database and DEF into ``BUILD/pnr`` and its reports
 into ``BUILD/pnr/reports``. The router's databases cannot be read by

@@ -15,8 +15,16 @@ management address 0x82, added by a functional ECO on the routed layout.
 The register reads 0x0101 (major in bits 15:8, minor in bits 7:0), and
 release 1.0 reads 0 there, so software tells the two apart by one read. The
 ECO keeps release 1.0's outline, pins, pin order, placement, clock tree,
-scan chains and resets, so everything below holds for both releases
+scan chains and resets, so everything below holds for releases 1.0 and 1.1
 unless it names one. The views of release 1.1 are under ``views/eco/``.
+
+Release 1.2 is a 1.2 GHz grade with release 1.1's function, synthesized
+and laid out anew with ``clk`` at 833 ps. Its revision register reads
+0x0102. It keeps release 1.1's outline, pins, pin order, keep-out, M9
+straps and feed points, so the top level takes it in place of the 1.1 GHz
+part with the same pins and grid. Its placement, clock tree and scan chains
+are its own, and the section "The 1.2 GHz grade" gives what the top level
+needs for it. Its Liberty and SDC views are under ``views/grade/``.
 
 The ports, formats, protocols and registers are given in the interface
 specification. Unless a figure names another run, it comes from the closing
@@ -557,6 +565,49 @@ Its slew is judged, though. In R13 the branch that feeds the monitor's
 clock gates reached 382 ps at SS against 320 ps. Commit 932cf9b repairs it,
 and in R15 no pin of the block is over its slew limit.
 
+The 1.2 GHz grade
+-----------------
+
+The grade runs ``clk`` at 833 ps (1.2 GHz at SS, 0.63 V, 100 C) and
+``mgmt_clk`` at 5 ns, and both clocks at 10 ns in the shift mode. Its
+revision register at management address 0x82 reads 0x0102. The grade's
+outline, pins, pin order, keep-out, M9 straps and feed points are those of
+release 1.1, so the grade and the 1.1 GHz part are swapped at the top level
+with the same pins and grid. Its LEF equals release 1.1's, and the grade's
+sign-off configuration compares the LEF built from its layout with
+``views/eco/fibrolite_xbar.lef``.
+
+The port budgets are the same absolute figures as for the 1.1 GHz part
+(see Port timing), so the top level times the links as before, and the
+block keeps 76 ps less of each core cycle for itself. ``rst_n`` and
+``mgmt_rst_n`` are bounded to one core period, 833 ps, and the port skew
+limit at sign-off is 41.65 ps. The block's share of the static drop stays
+at 2% of each rail. The workload power at TT was 106 mW for release 1.1's netlist at the
+grade's workload (run R24), against 98.9 mW for the 1.1 GHz part, an
+estimate, since the SRAM views are typical only.
+
+.. list-table:: Views of the grade
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - View
+     - File
+     - Contents
+   * - LEF
+     - ``views/eco/fibrolite_xbar.lef``
+     - release 1.1's abstract, which the grade's equals
+   * - Liberty
+     - ``views/grade/fibrolite_xbar_{SS,TT,FF}.lib``
+     - timing models of the grade at SS, TT and FF, timed with ``clk`` at
+       833 ps
+   * - SDC
+     - ``views/grade/fibrolite_xbar_{func,shift}.sdc``
+     - the grade's ``func`` and ``shift`` modes
+
+The insertion delays, slack, Liberty arcs, scan chain lengths and static
+drop given above for runs R13 to R15 are not the grade's. The top level
+takes the grade's timing from its own Liberty views.
+
 Hand-off views
 --------------
 
@@ -602,6 +653,11 @@ The views of release 1.1, under ``views/eco/``, are built by ``make
 eco-views`` from the ECO layout into ``BUILD/eco/views``. Its LEF equals
 release 1.0's, and its Liberty arcs differ by a few tenths of a picosecond,
 from the wires that the ECO routed again.
+
+The views of release 1.2 are built by ``make grade-views`` from the grade's
+layout into ``BUILD/grade/views``. Its Liberty and SDC files are committed
+under ``views/grade/``. Its LEF is not committed again, since it must equal
+release 1.1's.
 
 The committed views of release 1.0 were built by ``make views`` from the layout of run
 R14 (commit 932cf9b), which keeps the placement and clock tree of R13 and

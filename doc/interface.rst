@@ -438,8 +438,9 @@ the request.
    * - 0x81
      - the partitions throttled now, in bits 7:0
    * - 0x82
-     - release, major number in bits 15:8 and minor in bits 7:0. Release
-       1.1 reads 0x0101 and release 1.0 reads 0.
+     - release, major number in bits 15:8 and minor in bits 7:0. The
+       1.2 GHz grade (release 1.2) reads 0x0102, the 1.1 GHz part
+       (release 1.1) reads 0x0101, and release 1.0 reads 0.
    * - others
      - 0
 

@@ -918,3 +918,121 @@ flow's extraction, so the mux is SLVT, which keeps that path behind the
 allocator loop (run R16). The ECO stage, its round and its limits are
 described in the flow notes (section "ECOs"), and the review of this section
 is in the review table (E1 to E5).
+
+Release 1.2: the 1.2 GHz grade
+------------------------------
+
+Release 1.2 is a 1.2 GHz grade of the block. It has release 1.1's function
+and is synthesized and laid out anew with ``clk`` at 833 ps at SS, 0.63 V,
+100 C. The grade takes the place of the 1.1 GHz part at the top level
+without any change there, so it keeps release 1.1's outline (171.61 x
+257.31 um), pins and pin order, keep-out, M9 straps and feed points, and
+its LEF equals release 1.1's. Its revision register reads 0x0102, which
+tells software the grade (0x0102) from the 1.1 GHz part (0x0101) and from
+release 1.0 (0).
+
+The RTL stays frozen. The grade's source is release 1.1's patched copy, in
+which ``make grade-source`` sets ``REVISION`` to 0x0102 in the RTL and in
+the bench model. A path that 833 ps cannot close with this RTL is listed as
+a miss of the grade, and it is not a reason to change the RTL. The 1.1 GHz
+part is not touched, and both older layouts must still build byte for byte
+at 8 threads, to the DEF MD5s of run R17:
+
+* release 1.0, b89fea25b57a63cc3689547f24a4221d
+* release 1.1, 2cba168bf4af4144d017329184336a21
+
+The grade's settings are therefore a file of their own,
+``flow/grade_1200.tcl``, which is sourced after the block's settings. Its
+work is added at named steps of the stages (``grade_step``), and the
+released flow leaves these steps empty. A frozen script gains a setting
+only where both older layouts stay the same byte for byte.
+
+The grade keeps the block's absolute figures: 30 ps of setup and 10 ps of
+hold uncertainty, 5% OCV, the port budgets in ps, 2.5 ns on the 5 ns
+management clock and a 10 ns scan shift. What is left inside the block
+therefore shrinks by 76 ps on every core path. An ingress input, for
+example, has 833 - 500 - 30 = 303 ps for the wire, the port buffer, the
+logic and the register's setup, against 379 ps at 909 ps.
+
+.. list-table:: Budgets of the grade
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Budget
+     - 909 ps (releases 1.0 and 1.1)
+     - 833 ps (release 1.2)
+   * - register to register
+     - 879 ps
+     - 803 ps
+   * - ingress inputs, 500 ps outside
+     - 379 ps
+     - 303 ps
+   * - ingress credit outputs, 450 ps outside
+     - 429 ps
+     - 353 ps
+   * - egress outputs, 360 ps outside
+     - 519 ps
+     - 443 ps
+   * - report and slice credit inputs, 410 ps outside
+     - 469 ps
+     - 393 ps
+   * - management port, 2.5 ns outside on 5 ns
+     - 2.47 ns
+     - 2.47 ns
+   * - port skew at sign-off, 5% of the period
+     - 45.45 ps
+     - 41.65 ps
+   * - ``set_max_delay`` on the crossings and raw resets, one core period
+     - 909 ps
+     - 833 ps
+   * - throughput
+     - 8 requests a cycle
+     - at least 9.6 requests a ns at the period reached
+   * - workload power at TT, 2.5 mW a SRAM
+     - 98.9 mW (run R15)
+     - about 108 mW
+   * - static VSS drop, 2% (14.0 mV) a rail
+     - 1.89%, 13.3 mV (run R17)
+     - about 2.03 to 2.06% on the same grid
+   * - SLVT share
+     - at most 35%, 6.3% used (run R17)
+     - at most 35%
+
+The throughput goal is eight requests a cycle at the period that the
+layout reaches, the constrained period less the worst setup slack, so
+8 / (0.833 - setup slack in ns) must be at least 9.6 requests a ns. Eight a
+cycle at 833 ps is 9.604 a ns, and a setup miss of more than 0.3 ps
+therefore shows as a throughput miss.
+
+The workload power scales with the clock. At about 108 mW the grid of
+release 1.1 would drop VSS by about 2.03 to 2.06%, over the limit. The grid
+below M9 must therefore take at least 10% off the VSS drop at its hot
+spots, the west edge and the SRAM halos, and the M9 straps, the ring and
+the feed points stay as they are.
+
+Release 1.1's routed layout, timed at 833 ps (run R21), shows where the
+grade is short. The allocator loop misses by 59.4 ps and the ingress inputs
+by 46.1 ps. The loop's launch clock arrives at 306.1 ps and its capture
+clock at 252.9 ps, each through 5 buffers. About 24 ps of that difference
+is there without derates, and the rest is the derate on the unshared part
+of the clock path, so equal leaf depth gains about 25 ps. We budget the
+loop at -34 ps after the tree and look for the rest in shared leaf
+drivers, threshold voltage and placement.
+
+On release 1.1's layout the ingress input registers were planned as
+sitting on leaves about 20 ps after the mean clock arrival, a setup credit.
+As timed at 833 ps they are not (run R21): the mean lies on gated branches
+behind an RVT clock gate, and the input registers sit on ungated leaves
+about 20 ps before the mean at SS and about 3 ps after it at FF. Each input
+path is therefore budgeted as one window, setup at SS against 500 ps and
+hold at FF against a minimum input delay of 0 ps, and hold repair must not
+spend on it more than the window allows. The port buffer keeps its drive,
+and hold repair may not take it as a delay cell, because that cost about
+24 ps of setup in run R19. Where the window needs it, the register's clock
+may be offset within the port skew limit.
+
+The sign-off run judges the two current parts side by side, release 1.1
+and the grade. Release 1.0's layout is held by the ECO configuration's
+frozen table and its DEF's MD5, and its views by that configuration's
+rebuilt group. The review of this section is in the review table (G1 to
+G5).
