@@ -260,3 +260,34 @@ writes it when run with ``--record``, and compares later runs with it.
      - 19,409 (trial 2)
      - SLVT registers, port buffers out of hold repair, repair aim, tree
        skew bound
+   * - R24
+     - 0c1b90a
+     - power and ir groups on copies of release 1.1's layout, with and
+       without the grade's M8 change, drc on the changed copy
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (deck, 94 windows)
+     - \-
+     - the grade's grid below M9, VSS 2.03% to 1.73% at 833 ps
+   * - R25
+     - 0c1b90a
+     - the grade's whole sign-off run, stopped early by a full disk
+     - +19.8
+     - 0
+     - +7.1 (FF)
+     - \-
+     - \-
+     - 19,533
+     - the grade's pins moved by the pin placer, frozen pins failed
+   * - R26
+     - 1a715b5
+     - the grade with release 1.1's pins, whole sign-off run, own checks
+     - +11.7
+     - 0
+     - +6.0 (FF)
+     - 52 gcell edges, 2 tracks at most
+     - 0 (router and deck)
+     - 19,374
+     - the grade's layout, views and stage margins

@@ -73,5 +73,6 @@ What the block's settings do at 833 ps
 Unchecked
 ---------
 
-- The clocks group had not ended when this record was written.
+- The clocks group, the long timing audit, was stopped unfinished to free
+  the machine for the trials of R23.
 - Power, IR drop, DRC and the other groups were not run on this layout.

@@ -88,6 +88,7 @@ five buffers each.
 Unchecked
 ---------
 
-- The clocks group of trial 2 had not ended when this record was written.
+- The clocks group of trial 2 stopped with an error when the build disk
+  filled during R25, so it has no result.
 - Trials 2 and 3 ran with other thread counts than the closing flow's 8,
   from a placement made with 4, so their figures need not repeat.
