@@ -15,6 +15,13 @@ Release 1.1 adds a read-only revision register at management address 0x82
 (0x0101, major and minor), built by a functional ECO into release 1.0's
 signed-off routed layout. Release 1.0 reads 0 there.
 
+Release 1.2 is a 1.2 GHz grade of release 1.1, reading 0x0102 at 0x82: the
+same function, synthesized and laid out anew with `clk` at 833 ps, with the
+outline, pins, keep-out and M9 straps of the 1.1 GHz part, so that the top
+level can swap the two. It is not signed off. Its layout passes the slack,
+power and layout groups, but the locked testbench's core reset run fails at
+833 ps (see Release 1.2 below).
+
 <img src="runs/routed.png" alt="Routed layout" width="300">
 
 Routed layout of run R15: the SRAM columns at the west, the allocator
@@ -37,7 +44,8 @@ commit. None has been made since. Release 1.1's change is a patch,
 | Release | Commit | Change | Closing run | Sign-off | Release bars |
 |---|---|---|---|---|---|
 | 1.0 | 537238c (design, flow and views of 3b6a9e5) | the block | R15 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.1 | the commit of this README (design, flow and views of 0f898bc) | revision register at 0x82, by ECO on release 1.0's routed layout | R17 | SIGNOFF PASS | SIGNOFF PASS (R20) |
+| 1.1 | 37a9d56 (design, flow and views of 14c45fb) | revision register at 0x82, by ECO on release 1.0's routed layout | R17 | SIGNOFF PASS | SIGNOFF PASS (R20) |
+| 1.2 | not released; run R26 on the layout of commit 1a715b5 | 1.2 GHz grade, release 1.1 laid out anew at 833 ps, revision 0x0102 | none yet: R26 ran the grade's configuration alone | no verdict yet: bench, coverage, mutants and gatesim open on the core reset run, the timing audit unfinished (R26) | not run |
 
 ## Targets and results
 
@@ -79,6 +87,40 @@ figures that R15 recorded (see Release 1.0 below).
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups, and 29 for release 1.0 in the same run; own checks 19 of 19 | met |
 | Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 groups passed, the record of R17's figures 18 of 18 (run R20, a fresh clone of commit aad34c4) | met |
 
+### Release 1.2 beside release 1.1
+
+The grade's figures are from run R26: the whole sign-off command on the
+grade's layout (configuration `fibrolite_xbar_1200`) with 14 jobs, and the
+project's own checks on the same layout. The layout was built with 8
+threads from commit 1a715b5, outside a closing run. The later changes to
+the grade's settings (commits 3f99cc0 and 5129172) write its stage margins
+and tidy its grid script, and leave its layout as it is. Release 1.1's
+figures are those of the table above (R17). No closing run of `make
+signoff` has been made for release 1.2.
+
+| Target | Limit | Release 1.1 (R17) | Release 1.2 (R26) | Status of 1.2 |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps, and 833 ps for 1.2, with 30 ps uncertainty | +16.8 ps (allocator loop) | +11.7 ps (an ingress input; the allocator loop +22.4 ps) | met |
+| Throughput at the period reached | 1.2: at least 9.6 requests a ns | 8 a cycle | 8 a cycle at 0.833 - 0.0117 ns, 9.74 requests a ns (the goals group had not run) | met by the figures |
+| Hold at SS, TT and FF, both modes | 10 ps uncertainty | +26.4 ps at SS, +7.5 ps at FF | +22.6 ps at SS, +12.2 at TT, +6.0 at FF | met |
+| Port skew, clock slew at TT | 5% of the period (45.5 ps, 41.7 ps), 60 ps | 19.6 ps, 27.9 ps | the clocks group had not finished | not judged |
+| Scan shift mode | 100 MHz | +533 ps at SS | +447 ps at SS | met |
+| Slew, capacitance, fanout | Liberty's and the SDC's | no pin over | no pin over (13 of 13) | met |
+| Function groups | the bench, coverage and mutants pass | pass | bench 15 of 16 runs, the core reset run failing; coverage and mutants stop on it | open |
+| Gate-level simulation | every run on both netlists | pass | 22 of 24, the core reset run failing on both | open |
+| Equivalence, rtl, LVS, crossings | pass | pass | pass (rtl: 1,123 of 77,433 points on random cycles) | met |
+| Cells | 45,000 to 55,000 | 86,712 synthesized | 87,112 synthesized, 100,363 placed | missed |
+| Pins, pin order, outline of release 1.1 (`[frozen]`) | kept | \- | 3 of 3 kept | met |
+| LEF equal to release 1.1's | byte for byte | \- | equal (rebuilt group 6 of 6) | met |
+| Keep-out, pin sides, SRAM columns, 16 scan chains | as planned | met | floorplan check on the grade's DEF, scan shift of its routed netlist 16 of 16 chains, reset X clean | met |
+| SLVT share | at most 35% of cells | 6.3% | 12.7% (12,789 of 100,363) | met |
+| Static IR drop, bump feed, 2.5 mW a SRAM | 2% a rail | VDD 1.00%, VSS 1.89% | VDD 1.25% (8.77 mV), VSS 1.70% (11.9 mV) | met |
+| Layer RC against extraction, nets over 20 um | 10% median, 25% for nine in ten | -3.7% and 18.5% | -3.7% and 19.1% (6,341 nets) | met |
+| Stage setup margins | written, no global-route escape | 200, 60 and 10 ps, 0 escapes | 220, 95 and 10 ps written from R26, 0 escapes (1.4 ps needed at global route) | met |
+| SRAM clock against its registers (own check) | within 30 ps of their mean | 7.1 ps | 19.8 ps | met |
+| Router and DRC deck | no marker, no rule beyond stock blocks' | router 0, deck 0 | router 0, deck 0 (94 of 468 windows) | met |
+| Hand-off views | rebuilt equal to the committed ones | 6 of 6, view check 0 faults | 6 of 6 (views built from this layout), view check 0 faults | met |
+
 ## Closed and open
 
 Closed:
@@ -116,10 +158,40 @@ Closed:
   empty build folder, 31 groups passed, the record group among them (run
   R20)
 
+- release 1.2's source, constraints and flow: the grade's copy with the
+  revision 0x0102 and both modes at 833 ps (`make grade-source`), its bench
+  and constraints in CI with a wrong revision caught, and its layout built
+  by the block's stages with `flow/grade_1200.tcl`, while release 1.0's and
+  1.1's DEFs keep R17's MD5s
+- where the grade's time goes (run R21), and each class fixed at its cause
+  in the grade's settings (runs R22 to R25): SLVT registers, port buffers
+  out of hold repair, the tree's skew bound, the M8 grid towards VSS and
+  the drop-in pins; the grade's views, its LEF equal to release 1.1's
+- the grade's layout (run R26): setup, hold, electrical, power, IR drop,
+  DRC, LVS, frozen pins and outline, rebuilt views, layer RC and stage
+  margins pass, and so do the own checks that ran on it (the bad cases of
+  the routed-layout checks were not run)
+
 Open:
 
 - `cells-estimate`, in `tb/pending` with its figure: 87,712
   synthesized cells against the customer's estimate of 45,000 to 55,000.
+- release 1.2's core reset run, in `tb/pending` with the coverage, mutants
+  and gate-level rows that need it: the locked testbench reads every
+  snapshot within one monitor window of 5,400 core cycles, and at 833 ps
+  its last management read ends after the window has turned over (cycle
+  12,146 against 12,045). It passes at 0.85 ns and above. The RTL is not
+  at fault, and the testbench is locked for this release.
+- release 1.2's closing run (`make signoff SIGNOFF_ARGS=--record` from a
+  fresh clone, judging `fibrolite_xbar_eco` and `fibrolite_xbar_1200` side
+  by side) and its release run have not been made.
+- R26's timing audit, from which the sign-off command's sdc, exceptions,
+  constrained and clocks groups come, had not finished when this commit
+  was made (it took about two hours in R20). The grade's port skew, clock
+  slew and constraint checks at its sign-off are therefore not judged yet.
+  The early check passed the grade's sdc, constrained and exceptions
+  groups on its netlist, and the guards read its constraints on the
+  placed layout in CI.
 
 Known weaknesses:
 
@@ -128,7 +200,8 @@ Known weaknesses:
 - The rtl group of the sign-off command, which compares the RTL with the
   routed netlist, is not a full proof. It proves most compare points, and
   the others rest on 20,000 random cycles: 1,108 of 77,433 points in release
-  1.0 (R15) and 1,173 of 77,433 in release 1.1 (R17). The row
+  1.0 (R15), 1,173 of 77,433 in release 1.1 (R17) and 1,123 of 77,433 in
+  release 1.2 (R26). The row
   "LVS, equivalence, gate-level simulation, crossings" in the table above
   counts the group as passed, as the command does. In release 1.1 the
   points on random cycles include `u_mgmt.read_hold` bits 0, 2 and 6 to 11,
@@ -160,13 +233,22 @@ Known weaknesses:
   the bench in gate-level simulation of the rewired netlist, in a run of
   the gatesim group alone that fails as configured, since the metal
   configuration names release 1.1's synthesized netlist.
+- The grade's ingress inputs carry most of its hold buffers (1,652 of
+  3,646), because its input registers sit about 28 ps after the port
+  reference at FF. The worst setup path of the grade is such an input, with
+  four delay cells (182 ps at SS) behind its port buffer. Setup repair sized
+  609 of the 1,161 port buffers down to `BUFx3` RVT where their paths had
+  slack.
+- The grade's pins follow release 1.1's, which were placed for release
+  1.1's netlist. They cost the grade about 8 ps of setup at sign-off
+  against its own pin placement (R25 against R26).
 - `flow/eco.tcl` repeats the SRAM pin access strips of `flow/route.tcl`,
   since the frozen flow's scripts stay as they are, and `flow/eco_metal.tcl`
   routes its two nets without them.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its design, flow,
+Release 1.0 is commit 537238c. Its design, flow,
 constraints, sign-off configuration and committed views are those of
 commit 3b6a9e5, and the commits after it change only the run records and
 documents. From a fresh checkout of commit 3b6a9e5 with an empty build
@@ -184,11 +266,13 @@ folder:
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this section. Its design, flow,
-constraints, sign-off configuration and committed views are those of
-commit 14c45fb. The commits after it add the ECO picture's make target,
-set the new revision in the bench model's copy of the metal configuration
-(run R18), and change only run records and documents. From a fresh checkout with
+Release 1.1 is commit 37a9d56. Its design, flow, constraints, sign-off
+configuration and committed views are those of commit 14c45fb. The commits
+from 14c45fb to 37a9d56 add the ECO picture's make target and set the new
+revision in the bench model's copy of the metal configuration (run R18),
+both in the Makefile and changing neither layout, and otherwise change only
+run records and documents. The closing run R17 ran on commit 0f898bc and
+the release run R20 on commit aad34c4, both among them. From a fresh checkout with
 an empty build folder:
 
 1. `make ci` passed, 12 of 12 steps, the patched bench among them, on
@@ -221,6 +305,51 @@ an empty build folder:
    the base configuration compares release 1.0's under `views/` (6 of 6
    each in R17).
 
+## Release 1.2
+
+Release 1.2 is not released yet. Its layout is that of commit 1a715b5
+(run R26), its views were committed in 6234c1c, and the grade's settings
+gained their stage margins from R26 in commit 3f99cc0.
+
+<img src="runs/grade_routed.png" alt="Routed layout of the 1.2 GHz grade" width="300">
+
+Routed layout of the grade in run R26, with release 1.1's outline, pins,
+keep-out and M9 straps.
+
+The grade is release 1.1's patched copy with `REVISION` set to 0x0102 in
+the RTL and in the bench model, and with both modes' constraints at 833 ps.
+`make grade` synthesizes the copy and runs the block's stages on it in
+`build/grade`, with `flow/grade_1200.tcl` after the block's settings. The
+grade's own settings are its SLVT registers, its port buffers kept out of
+hold repair, the input delay cells that the hold margin does not need
+taken out, setup repair to 10 ps, a tree skew bound of 15 ps, VSS taking a
+larger share of M8 west of the VSS bumps, and every signal pin placed as
+in release 1.1's LEF (`doc/flow.rst`, section "The 1.2 GHz grade", and
+runs R21 to R26). The released flow runs the same stages with none of it:
+after each change to a released script, `make eco THREADS=8` gave release
+1.0's and release 1.1's DEFs with R17's MD5s (commits f8d8084 and
+0c1b90a).
+
+What stands of the release steps:
+
+1. `make ci` passed 13 of 13 steps on commit affa11f, in 40 minutes with 4
+   jobs beside the grade's layout runs, and on commit 6234c1c, in 31
+   minutes beside R26.
+2. The closing run of `make signoff SIGNOFF_ARGS=--record` has not been
+   made. R26 ran the grade's configuration alone on a layout built outside
+   it. When this commit was made it had passed 20 groups (lock, rebuilt,
+   design, size, placement, structure, grid, macros, crossings, equiv,
+   parasitics, electrical, slack, corners, lvs, power, ir, drc, routing and
+   rtl), and frozen passed in a run of its own after the first copy of
+   release 1.1's DEF was cut short by a full disk. It left the bench,
+   coverage, mutants and gatesim groups open on the core reset run, and was
+   still in its timing audit, so it had given no verdict.
+3. The release run of the grade cannot pass while its testbench's core
+   reset run fails, and was not made.
+4. The grade's views were built from R26's layout by the steps of `make
+   grade-views` and are committed under `views/grade/`. The rebuilt group
+   passed 6 of 6 in R26, its LEF against release 1.1's committed LEF.
+
 ## Hand-off views
 
 `make views` builds the views from the routed layout in the build folder,
@@ -241,7 +370,10 @@ since the repository holds no netlist, GDS or SPEF.
 
 Release 1.1's views are built by `make eco-views` into `build/eco/views/`,
 and its LEF, Liberty and SDC files are committed under `views/eco/`. The LEF
-equals release 1.0's.
+equals release 1.0's. Release 1.2's views are built by `make grade-views`
+into `build/grade/views/`, and its Liberty and SDC files are committed under
+`views/grade/`. Its LEF equals release 1.1's, which the grade's sign-off
+configuration holds it to, so it is not committed again.
 
 The integration notes (`doc/integration.rst`) give the pin map, port timing,
 clocks, scan chains, resets, feed points and keep-out for the top level.
@@ -257,13 +389,15 @@ command is
 
 which runs the sign-off command's function groups (lock, design, bench,
 coverage, mutants), the full saturation of all 128 monitor counters in the
-simulator, the bench of release 1.1's patched copy, the flow through
-placement with its guards, the floorplan and scan checks, the scan shift,
-reset X and Vt checks with their bad cases, the early constraint check on
+simulator, the bench of release 1.1's patched copy, the bench of release
+1.2's copy at 0.833 ns (open on its core reset run, see Release 1.2), the
+flow through placement with its guards, which also read release 1.2's
+constraints, the floorplan and scan checks, the scan shift, reset X, Vt
+and revision checks with their bad cases, the early constraint check on
 the placed DEF and the equivalence proof of the placed netlist. It took
-26 minutes for commit 0f898bc with 4 sign-off jobs beside the runs of R17,
-22 for commit aad34c4 with 4 beside the release run of R20, and about 13
-for commit 3b6a9e5 with 8.
+31 minutes for commit 6234c1c and 40 for commit affa11f, with 4 jobs
+beside the grade's sign-off and layout runs, 22 for commit aad34c4 with 4
+beside the release run of R20, and about 13 for commit 3b6a9e5 with 8.
 
 `make place` builds the layout through placement in `build/`, and `make gds`
 carries it through the clock tree, routing and fill to GDS (about 16
@@ -274,14 +408,20 @@ into `build/eco/` (about 7 minutes), and `make eco-metal` changes the
 revision in metal alone (see `doc/flow.rst`, section "ECOs"). `make views`
 and `make eco-views` build the hand-off views of each release.
 
-`make signoff` rebuilds what changed up to both GDS files, builds both sets
-of views, runs the sign-off command on release 1.0 and on the ECO side by
-side with half of `SIGNOFF_CORES` jobs each, and then the project's own
-checks on both routed layouts: the floorplan and scan check, scan shift and
-reset X simulations of the routed netlist, the Vt mix, the SRAM clock
-check, the layer RC and stage margin checks, the view check, the hold
-buffer report and, for release 1.0, the bad cases of the routed-layout
-checks. In R17 the whole of `make signoff` took about 4 hours 10 minutes
+`make grade` builds release 1.2's layout in `build/grade` (about 30
+minutes with 8 threads, synthesis included), and `make grade-views` its
+views.
+
+`make signoff` rebuilds what changed up to the three GDS files, builds the
+three sets of views, runs the sign-off command on release 1.1 (the ECO)
+and on release 1.2 (the grade) side by side with half of `SIGNOFF_CORES`
+jobs each, and then the project's own checks on both routed layouts: the
+floorplan and scan check, scan shift and reset X simulations of the routed
+netlist, the Vt mix, the SRAM clock check, the layer RC and stage margin
+checks, the view check, the hold buffer report and, on the grade, the
+endpoint classes and the bad cases of the routed-layout checks. Release
+1.0's own configuration runs alone (`make signoff-command`) when the frozen
+flow changes. In R17, with release 1.0 and the ECO, the whole of `make signoff` took about 4 hours 10 minutes
 from an empty build folder, with 8 flow threads and 10 sign-off jobs: 28
 minutes to both GDS files, 3 for the views, 3 hours 15 for the two
 commands and 20 for the own checks. The single-threaded timing audit of
@@ -302,13 +442,13 @@ region.
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file, and the SRAM model |
 | `eco/` | release 1.1's patch to the RTL, bench and model |
-| `tb/` | the testbench and the reference model |
+| `tb/` | the testbench, the reference model and the list of open items (`tb/pending`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | technology set-up, layer RC table, the place-and-route stages, the ECO and the views |
+| `flow/` | technology set-up, layer RC table, the place-and-route stages, the ECO, the views and the 1.2 GHz grade's settings |
 | `tools/` | tool commands, the synthesis script and tool notes |
 | `scripts/` | the project's own checks, reports, CI and sign-off steps |
 | `tests/` | bad cases that each own check must catch |
-| `signoff/` | sign-off configuration, locked limits, feed points and open items |
-| `views/` | the committed hand-off views, release 1.1's under `views/eco/` |
+| `signoff/` | sign-off configurations, locked limits and feed points |
+| `views/` | the committed hand-off views, release 1.1's under `views/eco/` and release 1.2's under `views/grade/` |
 | `doc/` | plan, interface specification, review table, delivered flow, integration notes |
 | `runs/` | run table, run records, the recorded sign-off figures and the layout picture |
