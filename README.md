@@ -408,9 +408,9 @@ into `build/eco/` (about 7 minutes), and `make eco-metal` changes the
 revision in metal alone (see `doc/flow.rst`, section "ECOs"). `make views`
 and `make eco-views` build the hand-off views of each release.
 
-`make grade` builds release 1.2's layout in `build/grade` (about 30
-minutes with 8 threads, synthesis included), and `make grade-views` its
-views.
+`make grade` builds release 1.2's layout in `build/grade` (about 35
+minutes with 8 threads from its netlist to GDS in R25), and `make
+grade-views` its views.
 
 `make signoff` rebuilds what changed up to the three GDS files, builds the
 three sets of views, runs the sign-off command on release 1.1 (the ECO)
