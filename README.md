@@ -333,8 +333,9 @@ after each change to a released script, `make eco THREADS=8` gave release
 What stands of the release steps:
 
 1. `make ci` passed 13 of 13 steps on commit affa11f, in 40 minutes with 4
-   jobs beside the grade's layout runs, and on commit 6234c1c, in 31
-   minutes beside R26.
+   jobs beside the grade's layout runs, on commit 6234c1c, in 31 minutes
+   beside R26, and on commit 5129172, the last that changes more than
+   documents, in 28 minutes beside R26.
 2. The closing run of `make signoff SIGNOFF_ARGS=--record` has not been
    made. R26 ran the grade's configuration alone on a layout built outside
    it. When this commit was made it had passed 20 groups (lock, rebuilt,
@@ -395,8 +396,8 @@ flow through placement with its guards, which also read release 1.2's
 constraints, the floorplan and scan checks, the scan shift, reset X, Vt
 and revision checks with their bad cases, the early constraint check on
 the placed DEF and the equivalence proof of the placed netlist. It took
-31 minutes for commit 6234c1c and 40 for commit affa11f, with 4 jobs
-beside the grade's sign-off and layout runs, 22 for commit aad34c4 with 4
+28 minutes for commit 5129172, 31 for commit 6234c1c and 40 for commit
+affa11f, with 4 jobs beside the grade's sign-off and layout runs, 22 for commit aad34c4 with 4
 beside the release run of R20, and about 13 for commit 3b6a9e5 with 8.
 
 `make place` builds the layout through placement in `build/`, and `make gds`
