@@ -106,8 +106,9 @@ domain's clock after its reset rises as cycle 1.
      - the first ``mgmt_clk`` cycle with ``mgmt_req_valid`` and
        ``mgmt_req_ready`` both high
 
-After ``rst_n`` falls, the block can still pulse ingress credits for up to
-three cycles while its synchronized reset takes hold. The first stage and
+After ``rst_n`` falls, the block can still pulse ingress credits and send
+egress flits for up to three cycles while its synchronized reset takes
+hold. The first stage and
 the slices are in reset by then and ignore them. A reset of the core alone
 empties the queues, clears credits, counters and throttles, and returns the
 configuration registers to their reset values. The management port still

@@ -323,7 +323,10 @@ bits and saturating, over all slices. A report on the pins in cycle R is
 counted in cycle R + 1, and every rule below that names a window's cycle
 means the cycle in which the report is counted.
 
-A window lasts ``window_cycles`` cycles, and a value of 0 acts as 1. The
+A window lasts ``window_cycles`` cycles, and a value of 0 acts as 1. A
+new value written in cycle X also applies to the window in progress. From
+cycle X + 3 on, a window ends in the first cycle in which its length,
+counting that cycle, reaches the new value, at once if it already has. The
 first window starts in cycle 3 after ``rst_n`` rises (see Resets). In the
 last cycle of a window the counters, including the reports counted in that
 cycle, are copied to the snapshots and cleared, the miss totals are
@@ -344,7 +347,14 @@ bucket is empty while its partition is not throttled. While throttled, it
 gains a token each time the partition's rate generator overflows, up to
 ``bucket_depth`` tokens. The generator adds ``throttle_rate`` (in units of
 1/256 of a request per cycle) to an 8-bit accumulator each cycle, and is
-cleared while its partition is not throttled. A rate or depth of zero stops
+cleared while its partition is not throttled. The generator and the
+buckets follow the throttle as the ports see it, from cycle R + 4. A carry
+out of the generator's add in cycle t gives a token that a grant can spend
+from cycle t + 2. Each cycle the arriving token is added and the count
+capped at ``bucket_depth`` before the token of that cycle's grant is taken
+off. A token that reaches a full bucket is therefore lost, even in a cycle
+with a grant, and a ``bucket_depth`` of 1 allows at most one grant every
+two cycles. A rate or depth of zero stops
 the partition's best-effort requests for the rest of the throttle. A grant
 of a throttled partition's best-effort request spends one token at its
 port. High-priority requests are never throttled.
@@ -421,9 +431,10 @@ reset. A request is taken in a ``mgmt_clk`` cycle in which
 ``mgmt_req_valid`` and ``mgmt_req_ready`` are both high. The port then
 takes no other request until its response has been taken, in a cycle with
 ``mgmt_rsp_valid`` and ``mgmt_rsp_ready`` both high. ``mgmt_rsp_valid`` and
-``mgmt_rsp_data`` hold until then. While both domains are out of reset, a
-response is offered within 8 ``mgmt_clk`` cycles plus 6 ``clk`` cycles of
-the request.
+``mgmt_rsp_data`` hold until then. ``mgmt_req_ready`` is low from the cycle
+after a request is taken through the cycle in which its response is taken.
+While both domains are out of reset, a response is offered within 8
+``mgmt_clk`` cycles plus 6 ``clk`` cycles of the request.
 
 .. list-table:: Management addresses
    :header-rows: 1
@@ -454,9 +465,9 @@ Resets
 
 Each reset is synchronized in its own domain and applied synchronously.
 A reset must be held low for at least four cycles of its own clock. After
-``rst_n`` falls, the block can still pulse credits for up to three cycles
-while its synchronized reset takes hold. The first stage and the slices are
-in reset by then and ignore them.
+``rst_n`` falls, the block can still pulse credits and send flits for up
+to three cycles while its synchronized reset takes hold. The first stage
+and the slices are in reset by then and ignore them.
 Counting the cycle that ends with the first rising edge of ``clk`` after
 ``rst_n`` rises as cycle 1, the core's registers take their first step out
 of reset at the end of cycle 3. Link inputs are sampled from that edge on,
