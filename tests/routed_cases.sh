@@ -21,6 +21,8 @@ fi
 rm -rf "$scratch"
 mkdir -p "$scratch"
 export BUILD="$build"
+# A grade's build folder shares the block's technology set-up.
+setup=$(realpath -m "${SETUP:-$build/setup/technology.tcl}")
 
 passed=0
 failed=0
@@ -64,7 +66,7 @@ fi
 lef=$build/views/fibrolite_xbar.lef
 if tests/cases/lef_pin_moved.py "$lef" "$scratch/lef_pin_moved.lef" ingress0_valid > "$scratch/lef_pin_moved_edit.log" 2>&1; then
   expect_failure lef_pin_moved '^views_faults = [1-9][0-9]*$' \
-    scripts/check_views.py --signoff "$signoff_out" --lef "$scratch/lef_pin_moved.lef"
+    scripts/check_views.py --signoff "$signoff_out" --lef "$scratch/lef_pin_moved.lef" --setup "$setup"
 else
   echo "FAIL  lef_pin_moved: the moved abstract could not be made (make views first), see $scratch/lef_pin_moved_edit.log"
   failed=$((failed + 1))
