@@ -6,9 +6,11 @@ ps, hold at the corner named, area is standard-cell and SRAM area from
 synthesis or placement in um2. A dash is a figure that the stage does not
 give.
 
-``runs/signoff.csv`` holds the figures of run R17: the rows of
-``fibrolite_xbar`` (release 1.0), which R17 wrote with the same values as
-R15, and those of ``fibrolite_xbar_eco`` (release 1.1). The sign-off command
+``runs/signoff.csv`` holds the figures of ``fibrolite_xbar`` (release
+1.0), which R17 wrote with the same values as R15, of
+``fibrolite_xbar_eco`` (release 1.1), written by R17 and again with the
+same values by R27, and of ``fibrolite_xbar_1200`` (release 1.2), written
+by R27. The sign-off command
 writes it when run with ``--record``, and compares later runs with it.
 
 .. list-table::
@@ -291,3 +293,14 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router and deck)
      - 19,374
      - the grade's layout, views and stage margins
+   * - R27
+     - a568105
+     - closing run of release 1.2, both sign-off configurations and own
+       checks
+     - +11.7
+     - 0
+     - +6.0 (FF)
+     - \-
+     - 0 (router and deck)
+     - 19,374
+     - release 1.2's closing run, SIGNOFF PASS for both parts
