@@ -65,7 +65,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=saturation",
-      "+test=starvation"
+      "+test=own_slots +then=starvation"
     ]
   },
   "spec": "doc/interface.rst",

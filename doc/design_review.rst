@@ -11,7 +11,8 @@ A second review of the plan, made by reading it against the requirements
 once the RTL stood, found R15 to R19. R19 was already handled by the
 specification and is kept with the run that now shows it. R20 to R25
 came from the sign-off runs of the routed block and changed the plan's
-clock tree, hold margin, power grid and scan enable repair.
+clock tree, hold margin, power grid and scan enable repair. R26 was found
+in release 1.1 and changed the credit rule.
 
 Severity is high where a target or a function failed, medium where the
 design worked only with a fix that the plan did not state, and low where a
@@ -285,6 +286,21 @@ figure or rule was wrong but no target failed.
        and the final stage reports its limits that way.
      - run R14 (electrical, slack, ir, routing and drc) and the closing
        run R15 (no pin over its slew limit)
+   * - R26
+     - On one port every best-effort channel holds its 8 credits, slice 1
+       returns none, and 64 high-priority requests for slice 1 wait, so
+       the port's use is 128. Partition 3 then sends 60 requests to an
+       open slice. Each slot that its first 8 free goes to a high-priority
+       credit, since that credit was checked against the plain total only,
+       and partition 3 gets no credit again. A best-effort credit past 8
+       could take an idle channel's last own slot the same way.
+     - high
+     - Every high-priority credit and every best-effort credit past a
+       channel's own 8 is checked against the total with each best-effort
+       channel counted as at least 8. With the best-effort channels idle
+       the high-priority channel holds at most 64 slots.
+     - own_slots run (in the bench entry with the starvation run), and the
+       model's check of the counted total on every credit
 
 Release 1.1
 -----------

@@ -191,7 +191,8 @@ outstanding.
      - at most 16
    * - credits outstanding on one best-effort channel
      - at most 8
-   * - use of all channels together
+   * - use of all channels together, each best-effort channel counted as
+       at least 8
      - at most 128
    * - use of the best-effort channels, each counted as at least 8
      - at most 128 - ``reserved_hp``
@@ -204,12 +205,16 @@ credit and is never held. Occupied slots and outstanding credits are each
 counted once, so no bound counts a held request against free slots.
 
 Each best-effort channel has 8 slots of its own. A credit that keeps the
-channel's use at 8 or less needs only the window, the total and
+channel's use at 8 or less needs only the window, the plain total of 128 and
 ``be_quota``, so a channel always gets its first 8 whatever the other
 channels hold. Beyond 8 a channel draws on the shared part of the class,
 128 - ``reserved_hp`` - 64 slots, which is 48 after reset and at least 16.
 Credits held by idle channels therefore never exceed their own 64 slots,
-and no credit is ever taken back.
+and no credit is ever taken back. Every other credit, which is every
+high-priority credit and every best-effort credit past a channel's own 8,
+is checked against the total with the own slots of channels below 8
+counted as taken. With every best-effort channel idle, the high-priority
+channel therefore holds at most 64 slots.
 
 In each cycle a port gives at most one high-priority credit and at most one
 best-effort credit, and it gives each whenever a channel's bounds allow

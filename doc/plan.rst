@@ -236,12 +236,18 @@ channel, idle channels hold at most 64, and every channel can always reach
 
 The shared part is 128 - ``reserved_hp`` - 64 slots. The credit manager
 checks it against the best-effort use with each channel counted as at
-least 8, which it adds up from the eight partition counts every cycle. That
-sum lies off the allocator loop but takes most of the cycle, so the credit
-choice is made twice, over every channel and over the channels below 8, and
-the sum only selects one of the two. With the class bound a channel's use
-never passes 56 (24 with ``reserved_hp`` at 48), so a ``be_quota`` above 56
-does not bind.
+least 8. Every credit that is not within a channel's own 8, which is every
+high-priority credit and every best-effort credit past 8, is also checked
+against the use of all channels with each best-effort channel counted the
+same way. Without that, high-priority credits take the slots that
+best-effort channels below 8 still own, and a channel that has spent its
+credits gets none again while the high-priority list stays full. Both
+counted sums start at 64 after reset and are kept in registers, stepped
+with each credit, freed slot and dropped configuration packet, because
+adding up the eight partition counts takes most of a cycle. With the class
+bound a channel's use never passes 56 (24 with ``reserved_hp`` at 48), so
+a ``be_quota`` above 56 does not bind. With every best-effort channel idle
+the high-priority channel holds at most 64 slots.
 
 .. list-table:: Slot budget of one port
    :header-rows: 1
