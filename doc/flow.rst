@@ -100,9 +100,14 @@ Clock nets are routed on M4 to M7 above their leaves.
 Dont-use list
 ~~~~~~~~~~~~~
 
-The set-up bars 276 cells in seven groups, each in all three flavours
+The set-up bars 278 cells in seven groups, each in all three flavours
 unless the table says otherwise. The set-up writes each group's reason
-above it in the generated file.
+above it in the generated file. The kit's own list bars ``*xp*``,
+``*x1p*``, ``SDF*`` and ``ICG*``. We keep the first two whole, but for
+fillers. Full scan needs ``SDFH``, which enters only through the layout's
+swap, and clock gating needs ``ICGx1_ASAP7_75t_R``, which enters only
+through ``clock_gate``, so those two are the only cells that the kit bars
+and the flow uses.
 
 .. list-table:: Dont-use groups
    :header-rows: 1
@@ -111,8 +116,8 @@ above it in the generated file.
    * - Cells
      - Count
      - Reason
-   * - every ``*xp*`` and ``*x1p*`` cell but fillers and the hold buffers
-     - 187
+   * - every ``*xp*`` and ``*x1p*`` cell but fillers
+     - 189
      - weak cells with crowded pins, which the kit bars to ease routing
        congestion
    * - ``DFFHQx4``, ``DFFLQx4``
@@ -143,12 +148,11 @@ above it in the generated file.
 Hold buffers
 ~~~~~~~~~~~~
 
-``HB1xp67`` and ``HB2xp67`` (delay cells) and ``BUFx2``, all RVT, are kept
-for hold repair alone. The delay cells fall under the kit's bar on weak
-cells, so they are taken out of that group and listed apart. RVT gives the
-most delay for the area. Synthesis, placement repair and setup repair bar
-them, and the clock-tree and global-route stages free them only for their
-hold repair.
+``BUFx2_ASAP7_75t_R``, the kit's hold buffer, is kept for hold repair
+alone. RVT gives the most delay for the area among the buffers that the
+kit leaves usable. Synthesis, placement repair and setup repair bar it,
+and the clock-tree and global-route stages free it only for their hold
+repair.
 
 Physical cells
 ~~~~~~~~~~~~~~

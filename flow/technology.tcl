@@ -99,16 +99,15 @@ proc flavoured {bases} {
 }
 
 # HOLD BUFFERS
-# The delay cells fall under the kit's bar on weak cells. They are kept out of
-# the dont-use list and listed here instead, for hold repair only. RVT gives
-# the most delay for the area.
-set hold_buffers [cells_matching {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}]
+# The kit's own hold buffer, kept for hold repair alone. The delay cells
+# (HB*xp67) fall under the kit's bar on weak cells and stay barred.
+set hold_buffers [cells_matching {BUFx2_ASAP7_75t_R}]
 
 # DONT USE
 set dont_use_groups {}
 lappend dont_use_groups \
-    "Weak cells with crowded pins, barred by the kit to ease routing congestion. Fillers and the hold buffers stay free." \
-    [lsearch -all -inline -not -regexp [cells_matching {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}] "^(FILLER|[join $hold_buffers |])"] \
+    "Weak cells with crowded pins, barred by the kit to ease routing congestion. Fillers stay free." \
+    [lsearch -all -inline -not -regexp [cells_matching {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}] "^FILLER"] \
     "DFFHQx4 and DFFLQx4 have Q and no scan twin, so plain flip-flops must map to DFFHQN, which swaps to SDFH." \
     [flavoured {DFFHQx4 DFFLQx4}] \
     "Falling-edge flip-flops: the design clocks every register on the rising edge." \
