@@ -41,7 +41,7 @@ $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	@$(SUM) $@ $(NETLIST) $(SETUP) $(SDC_FUNC) flow/settings.tcl flow/guards.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(GRADE_FILES)
 
 $(STAMPS)/place.sum: $(PNR)/1_floorplan.odb FORCE
-	@$(SUM) $@ $(PNR)/1_floorplan.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/place.tcl flow/scan_stitch.tcl $(GRADE_FILES)
+	@$(SUM) $@ $(PNR)/1_floorplan.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/place.tcl flow/pins.tcl views/eco/$(TOP).lef flow/scan_stitch.tcl $(GRADE_FILES)
 
 $(STAMPS)/cts.sum: $(PNR)/2_place.odb FORCE
 	@$(SUM) $@ $(PNR)/2_place.odb $(SETUP) $(RC_TABLE) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/guards.tcl flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl $(GRADE_FILES)

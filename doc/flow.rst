@@ -373,6 +373,14 @@ alone read +7.2% at the median and 17.4% for nine in ten.
 Stages
 ------
 
+The floorplan places the signal pins with the pin placer, in port order on
+each edge, but where along the edge follows the netlist. Every layout since
+release 1.1 is a drop-in for it, so the placement stage then moves each
+signal pin to the layer and box of release 1.1's committed abstract
+(``views/eco/fibrolite_xbar.lef``) before global placement, and the LEF of
+every later layout equals release 1.1's. On a changed netlist the pin
+placer had moved 661 of the 1,169 signal pins (run R25).
+
 .. list-table::
    :header-rows: 1
    :widths: 14 20 66
@@ -393,7 +401,8 @@ Stages
        columns, taps, pins and the power grid (``flow/pdn.tcl``). No repair.
    * - placement
      - ``flow/place.tcl``
-     - timing-driven global placement, scan chains stitched by location
+     - signal pins moved to release 1.1's places (``flow/pins.tcl``),
+       timing-driven global placement, scan chains stitched by location
        with their enable tree, port buffers, repair of slew, capacitance
        and fanout, detailed placement
    * - clock tree
@@ -769,9 +778,6 @@ Each setting of the grade answers a cause seen at 833 ps (runs R21 to R26):
    * - M8 west of x = 57.78 um
      - VDD and VSS straps of equal width
      - VSS straps widened and VDD straps narrowed
-   * - signal pins
-     - placed by the pin placer
-     - as in release 1.1's committed LEF
    * - stage margins (placement, clock tree, global route)
      - 200, 60 and 10 ps
      - 220, 95 and 10 ps
@@ -828,16 +834,6 @@ which the port buffers stay free, sized 609 of them down to ``BUFx3`` RVT
 where their paths had slack. Whether the input registers keep within the
 port skew limit of 41.65 ps is for the clocks group, which had not
 finished in R26.
-
-Pins
-~~~~
-
-The pin placer places each edge's pins in port order, but where along the
-edge follows the netlist, so the grade's own netlist moved 661 of the
-1,169 signal pins (run R25). ``place_drop_in_pins`` therefore places every
-signal pin as release 1.1's committed abstract gives it, before global
-placement, and the grade's LEF comes out equal to release 1.1's. The
-pins cost the grade about 8 ps of setup at sign-off (R25 against R26).
 
 Power grid
 ~~~~~~~~~~

@@ -16,6 +16,10 @@ source $rc_file
 set_dont_use [concat $dont_use $hold_buffers]
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
+# PINS
+source $flow_dir/pins.tcl
+place_drop_in_pins
+
 # GLOBAL PLACEMENT
 grade_step place_start
 global_placement -timing_driven -density $place_density
