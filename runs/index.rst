@@ -304,3 +304,13 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router and deck)
      - 19,374
      - release 1.2's closing run, SIGNOFF PASS for both parts
+   * - R28
+     - 21318b7
+     - release run of release 1.2 on R27's layouts
+     - +11.7
+     - 0
+     - +6.0 (FF)
+     - \-
+     - 0 (router and deck)
+     - 19,374
+     - release 1.2's release bars, SIGNOFF PASS with the record
