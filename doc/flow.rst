@@ -285,6 +285,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - R10
      - R13
      - R15
+     - R29
      - Written
    * - placement
      - 194.0
@@ -293,6 +294,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 45.8
      - 36.1
      - 34.6
+     - 199.0
      - 200
    * - clock tree
      - 32.5
@@ -301,6 +303,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 59.0
      - 9.3
      - 7.9
+     - 34.9
      - 60
    * - global route
      - 1.4
@@ -309,6 +312,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 2.5
      - 2.3
      - 0.8
+     - -1.1
      - 10
 
 The R06 figures were taken from that layout's saved stage databases, timed
@@ -324,7 +328,9 @@ since setup repair runs with a margin of 0. They tell how far a stage's
 timing can be trusted, and ``make check-margins`` holds them to the routed
 run. Only the global-route margin is judged. An escape is an endpoint that
 meets the margin at global route and fails sign-off, and none has been seen
-(runs R07, R09, R10, R13 and R15). The placement and clock-tree margins are
+(runs R07, R09, R10, R13, R15 and R29). The R29 layout, with the repaired
+RTL and the kit's hold buffer alone, needed 199.0 ps at placement, 1.0 ps
+inside the written 200. The placement and clock-tree margins are
 reported beside it.
 
 Hold margin
@@ -350,24 +356,28 @@ and the closing run R15 by 7.5 ps with 2,888 (182.5 um\ :sup:`2`).
 Correlation record
 ------------------
 
-.. list-table:: Correlation with sign-off, closing run R15 (commit 3b6a9e5)
+.. list-table:: Correlation with sign-off, closing run R15 (commit 3b6a9e5) and the repaired release 1.1 in R29 (commit f8af70a)
    :header-rows: 1
 
    * - Figure
      - Target
      - R15
+     - R29
    * - wire capacitance at global route against extraction, median, nets
        over 20 um
      - within 10%
      - -3.7% (6,402 nets)
+     - -3.8% (5,928 nets)
    * - the same, nine nets in ten
      - within 25%
      - 18.5%
+     - 18.8%
    * - global-route margin escapes
      - 0
      - 0 (0.8 ps needed against 10)
+     - 0 (-1.1 ps needed against 10)
 
-Both targets were met on the run that said SIGNOFF PASS. The clock nets
+Both targets were met on each run that said SIGNOFF PASS. The clock nets
 alone read +7.2% at the median and 17.4% for nine in ten.
 
 Stages
@@ -771,7 +781,7 @@ Each setting of the grade answers a cause seen at 833 ps (runs R21 to R26):
    * - port buffers in hold repair
      - free
      - dont-touch
-   * - delay cells on input paths
+   * - hold buffers on input paths
      - as repaired
      - taken out before the repair at global route where hold keeps its
        margin without them
@@ -815,25 +825,22 @@ An input path is one window: setup at SS against the 500 ps input delay
 and hold at FF against 0 ps, both counted from the mean clock arrival. The
 input registers sit on ungated leaves, about 20 ps before the mean at SS
 and about 3 ps after it at FF, because the mean lies on gated branches
-whose RVT clock gate slows more at SS. Hold repair therefore adds delay
-cells at FF that cost setup at SS, about 50 ps each.
+whose RVT clock gate slows more at SS. Hold repair therefore adds hold
+buffers at FF that cost setup at SS.
 
 - The port buffers keep their drive. They are dont-touch for hold repair at
-  the clock tree and at global route, which puts its delay cells beside
+  the clock tree and at global route, which puts its hold buffers beside
   them, and free for setup repair.
-- Before the repair at global route, each delay cell on a path from an
+- Before the repair at global route, each hold buffer on a path from an
   input port is taken out where every path through it keeps the hold
   margin at each fast scene without it. The repair then adds back what the
   global routes need.
 
-The input registers' clock is not moved. In R26 they still sit about
-28 ps after the port reference at FF, so the input paths hold 1,652 of the
-grade's 3,646 hold buffers, and its worst setup path is an ingress input
-with four delay cells behind its port buffer (+11.7 ps). Setup repair, for
-which the port buffers stay free, sized 609 of them down to ``BUFx3`` RVT
-where their paths had slack. Whether the input registers keep within the
-port skew limit of 41.65 ps is for the clocks group, which had not
-finished in R26.
+The input registers' clock is not moved. In R29 the input paths hold
+1,753 of the grade's 4,259 hold buffers (``BUFx2`` RVT), and the worst
+setup path is an ingress input (+19.9 ps at sign-off). The clocks group
+held the input registers within the port skew limit of 41.65 ps (17.2 ps
+at SS).
 
 Power grid
 ~~~~~~~~~~
@@ -849,7 +856,9 @@ straps to 0.32 and 0.14 um, SRAM bar straps to 0.424 and 0.264 um), so the
 no track is lost. The M9 straps, the ring and the feed points are the
 block's. On release 1.1's routed layout with the grade's power, this took
 VSS from 14.2 to 12.1 mV (1.73%) and VDD from 7.44 to 8.39 mV (1.20%)
-(run R24). On the grade's own layout VSS read 1.70% (11.9 mV) and VDD 1.25% (8.77 mV) (run R26).
+(run R24). On the grade's own layout VSS read 1.70% (11.9 mV) and VDD
+1.25% (8.77 mV) in run R27, and 1.76% (12.3 mV) and 1.21% with the
+repaired RTL in run R29.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -862,23 +871,29 @@ settings file.
 
    * - Stage
      - Needed (R26)
+     - Needed (R29)
      - Written
      - Escapes
    * - placement
      - 217.3 ps
+     - 115.6 ps
      - 220 ps
      - 0
    * - clock tree
      - 94.8 ps
+     - 11.3 ps
      - 95 ps
      - 0
    * - global route
      - 1.4 ps
+     - 3.0 ps
      - 10 ps
      - 0
 
-Placement and the clock tree run further ahead of sign-off than in the
-block (194 and 59 ps), because repair after them does more at 833 ps.
+Placement and the clock tree ran further ahead of sign-off than in the
+block (194 and 59 ps) in R26, because repair after them does more at
+833 ps. With the repaired RTL (R29) they needed less, and the written
+margins were kept.
 Global route stays within the block's 10 ps, so the route entry and the
 repair aim are unchanged.
 

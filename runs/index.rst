@@ -8,9 +8,10 @@ give.
 
 ``runs/signoff.csv`` holds the figures of ``fibrolite_xbar`` (release
 1.0), which R17 wrote with the same values as R15, of
-``fibrolite_xbar_eco`` (release 1.1), written by R17 and again with the
-same values by R27, and of ``fibrolite_xbar_1200`` (release 1.2), written
-by R27. The sign-off command
+``fibrolite_xbar_eco`` and ``fibrolite_xbar_1200``, the repaired releases
+1.1 and 1.2, written by R29. Releases 1.1 and 1.2 as released were
+recorded by R17 and R27, and their rows stand in the file at commits
+37a9d56 and 21318b7. The sign-off command
 writes it when run with ``--record``, and compares later runs with it.
 
 .. list-table::
@@ -314,3 +315,14 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router and deck)
      - 19,374
      - release 1.2's release bars, SIGNOFF PASS with the record
+   * - R29
+     - f8af70a
+     - repaired releases 1.1 and 1.2, both sign-off configurations and own
+       checks
+     - +15.9 (1.1), +19.9 (1.2)
+     - 0
+     - +6.9, +6.8 (FF)
+     - \-
+     - 0 (router and deck)
+     - \-
+     - the credit repair and the kit's hold buffer, SIGNOFF PASS for both

@@ -18,33 +18,33 @@ fibrolite_xbar,wire_length_um,571122
 fibrolite_xbar_1200,bench_idle_latency_cycles,8
 fibrolite_xbar_1200,bench_requests_per_cycle,8
 fibrolite_xbar_1200,bench_throttle_cycles,3
-fibrolite_xbar_1200,cell_area_um2,16951.7
+fibrolite_xbar_1200,cell_area_um2,17141.3
 fibrolite_xbar_1200,core_area_um2,43235.7
 fibrolite_xbar_1200,die_area_um2,44157.5
 fibrolite_xbar_1200,excepted_endpoints,112
 fibrolite_xbar_1200,exceptions,18
-fibrolite_xbar_1200,hold_slack_ns,0.006041
+fibrolite_xbar_1200,hold_slack_ns,0.006795
 fibrolite_xbar_1200,max_delays_ns,0.833
 fibrolite_xbar_1200,period_ns,0.833
-fibrolite_xbar_1200,power_mw,108.754
-fibrolite_xbar_1200,requests_per_ns,9.74043
-fibrolite_xbar_1200,setup_slack_ns,0.011681
-fibrolite_xbar_1200,synth_cells,87104
-fibrolite_xbar_1200,timed_endpoints,105668
-fibrolite_xbar_1200,wire_length_um,575838
+fibrolite_xbar_1200,power_mw,109.363
+fibrolite_xbar_1200,requests_per_ns,9.83928
+fibrolite_xbar_1200,setup_slack_ns,0.019932
+fibrolite_xbar_1200,synth_cells,86973
+fibrolite_xbar_1200,timed_endpoints,106180
+fibrolite_xbar_1200,wire_length_um,570307
 fibrolite_xbar_eco,bench_idle_latency_cycles,8
 fibrolite_xbar_eco,bench_requests_per_cycle,8
 fibrolite_xbar_eco,bench_throttle_cycles,3
-fibrolite_xbar_eco,cell_area_um2,16830.5
+fibrolite_xbar_eco,cell_area_um2,16770.7
 fibrolite_xbar_eco,core_area_um2,43235.7
 fibrolite_xbar_eco,die_area_um2,44157.5
 fibrolite_xbar_eco,excepted_endpoints,112
 fibrolite_xbar_eco,exceptions,18
-fibrolite_xbar_eco,hold_slack_ns,0.007538
+fibrolite_xbar_eco,hold_slack_ns,0.006862
 fibrolite_xbar_eco,max_delays_ns,0.909
 fibrolite_xbar_eco,period_ns,0.909
-fibrolite_xbar_eco,power_mw,98.8657
-fibrolite_xbar_eco,setup_slack_ns,0.016844
-fibrolite_xbar_eco,synth_cells,86712
-fibrolite_xbar_eco,timed_endpoints,105668
-fibrolite_xbar_eco,wire_length_um,571340
+fibrolite_xbar_eco,power_mw,99.2735
+fibrolite_xbar_eco,setup_slack_ns,0.015882
+fibrolite_xbar_eco,synth_cells,86264
+fibrolite_xbar_eco,timed_endpoints,106180
+fibrolite_xbar_eco,wire_length_um,563555
