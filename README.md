@@ -239,11 +239,10 @@ an empty build folder:
    release 1.1's rows to `runs/signoff.csv`, with the other 30 groups
    passed; the second was stopped unfinished at the end of that session,
    with 25 groups passed and none failed (run record R17).
-4. The views of release 1.1 are built by `make eco-views` from the ECO
-   layout and are committed under `views/eco/`. The rebuilt group of the
-   ECO configuration compares them with the ones just built, and that of
-   the base configuration compares release 1.0's under `views/` (6 of 6
-   each in R17).
+4. The views of release 1.1 were built by `make eco-views` from the ECO
+   layout and committed under `views/eco/` (rebuilt 6 of 6 in R17). They
+   stand at commit 37a9d56. Commit 0329886 replaced their Liberty and SDC
+   files with the repaired layout's, and the LEF is unchanged.
 
 ## Release 1.2
 
