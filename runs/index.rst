@@ -326,3 +326,13 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router and deck)
      - \-
      - the credit repair and the kit's hold buffer, SIGNOFF PASS for both
+   * - R30
+     - ac657c2
+     - release runs of the repaired releases 1.1 and 1.2 on R29's layouts
+     - +15.9 (1.1), +19.9 (1.2)
+     - 0
+     - +6.9, +6.8 (FF)
+     - \-
+     - 0 (router and deck)
+     - \-
+     - the repaired parts' release bars, SIGNOFF PASS with the record

@@ -50,7 +50,7 @@ without it. Release 1.1's revision register is a patch,
 | 1.0 | 537238c (design, flow and views of 3b6a9e5) | the block | R15 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.1 | 37a9d56 (design, flow and views of 14c45fb) | revision register at 0x82, by ECO on release 1.0's routed layout | R17 | SIGNOFF PASS | SIGNOFF PASS (R20) |
 | 1.2 | 21318b7 (design, flow and views of a568105) | 1.2 GHz grade, release 1.1 laid out anew at 833 ps, revision 0x0102 | R27 | SIGNOFF PASS | SIGNOFF PASS (R28) |
-| 1.1 and 1.2 repaired | this commit (layouts and views of 0329886) | the credit rule of review R26, hold repair with the kit's hold buffer alone, release 1.1's pins placed by the block's flow | R29 | SIGNOFF PASS for both parts | not run |
+| 1.1 and 1.2 repaired | this commit (layouts and views of 0329886) | the credit rule of review R26, hold repair with the kit's hold buffer alone, release 1.1's pins placed by the block's flow | R29 | SIGNOFF PASS for both parts | SIGNOFF PASS for both (R30) |
 
 Releases 1.0, 1.1 and 1.2, as released, carry the credit fault of review
 row R26. The scripts of release 1.1's revision in metal (`make
@@ -99,7 +99,7 @@ closing runs R15, R17 and R27.
 | ECO on the block's layout (`[frozen]`, goals) | no start cell removed or moved, at most 37 added, 64 nets | 5 of 5 kept, 0 removed, 0 moved, 37 added, 62 nets | \- | met |
 | Hand-off views | rebuilt equal to the committed ones | rebuilt 12 of 12, view check 0 faults | rebuilt 6 of 6, view check 0 faults | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups, own checks 9 of 9 | SIGNOFF PASS, 30 groups, own checks 11 of 11 | met |
-| Release bars | `signoff run --release`, nothing open | not run | not run | open |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 groups, record 18 of 18 (R30) | SIGNOFF PASS, 31 groups, record 19 of 19 (R30) | met |
 
 ## Closed and open
 
@@ -128,15 +128,16 @@ Closed:
   equals release 1.1's
 - the repaired releases 1.1 and 1.2 (run R29): SIGNOFF PASS for
   `fibrolite_xbar_eco` and `fibrolite_xbar_1200`, the own checks on both
-  layouts and both correlation targets met on each
+  layouts and both correlation targets met on each, and the release bars
+  of both (run R30)
 
 Open:
 
 - `cells-estimate`, in `tb/pending` with its figure: 85,836 synthesized
   cells for the block against the customer's estimate of 45,000 to 55,000.
 - the repaired parts' closing run as one `make signoff` from an empty
-  build folder, and their release runs, have not been made. R29 ran the
-  same steps one by one on layouts built in one folder.
+  build folder has not been made. R29 ran the same steps one by one on
+  layouts built in one folder, and R30 their release runs on that folder.
 
 Known weaknesses:
 
@@ -306,8 +307,11 @@ lays out the grade from the same RTL. Both LEFs equal release 1.1's.
    renewed their rows in `runs/signoff.csv`. The own checks passed, 9 of 9
    and 11 of 11, the four routed-layout bad cases caught on the grade's
    layout (run R29).
-3. The closing run as one `make signoff` from an empty build folder and
-   the release runs have not been made.
+3. `signoff run --release` on both configurations, on a clone of commit
+   ac657c2 (R29's rows in `runs/signoff.csv`) with R29's build, said
+   SIGNOFF PASS, 31 groups each with lock and record (run R30). The
+   closing run as one `make signoff` from an empty build folder has not
+   been made.
 4. Release 1.0's configuration was not run on the repaired block layout,
    which is the start of the ECO and no release of its own. Release 1.0's
    committed views under `views/` are now those of that layout.
