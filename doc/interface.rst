@@ -357,12 +357,15 @@ buckets follow the throttle as the ports see it, from cycle R + 4. A carry
 out of the generator's add in cycle t gives a token that a grant can spend
 from cycle t + 2. Each cycle the arriving token is added and the count
 capped at ``bucket_depth`` before the token of that cycle's grant is taken
-off. A token that reaches a full bucket is therefore lost, even in a cycle
-with a grant, and a ``bucket_depth`` of 1 allows at most one grant every
-two cycles. A rate or depth of zero stops
-the partition's best-effort requests for the rest of the throttle. A grant
-of a throttled partition's best-effort request spends one token at its
-port. High-priority requests are never throttled.
+off. A grant is decided on the count at the start of its cycle, and the
+count never falls below zero. After a write of ``bucket_depth`` 0 in cycle
+X, a throttled partition can still be granted in cycle X + 3, and not later
+in the throttle. A token that reaches a full bucket is lost, even in a
+cycle with a grant, and a ``bucket_depth`` of 1 allows at most one grant
+every two cycles. A rate or depth of zero stops the partition's
+best-effort requests for the rest of the throttle. A grant of a throttled
+partition's best-effort request spends one token at its port.
+High-priority requests are never throttled.
 
 Configuration
 -------------
