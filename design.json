@@ -55,7 +55,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=depth_zero",
       "+test=throttle",
       "+test=bounds",
       "+test=config",
