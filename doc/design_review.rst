@@ -12,7 +12,8 @@ once the RTL stood, found R15 to R19. R19 was already handled by the
 specification and is kept with the run that now shows it. R20 to R25
 came from the sign-off runs of the routed block and changed the plan's
 clock tree, hold margin, power grid and scan enable repair. R26 was found
-in release 1.1 and changed the credit rule.
+in release 1.1 and changed the credit rule. R27 was found in the repaired
+release 1.1 and changed the token bucket's count.
 
 Severity is high where a target or a function failed, medium where the
 design worked only with a fix that the plan did not state, and low where a
@@ -301,6 +302,18 @@ figure or rule was wrong but no target failed.
        the high-priority channel holds at most 64 slots.
      - own_slots run (in the bench entry with the starvation run), and the
        model's check of the counted total on every credit
+   * - R27
+     - Partition 5 is throttled with a rate of 0 while port 3 holds 56 of
+       its requests. A rate of 255 is written, and the partition is
+       granted about once a cycle. A write of ``bucket_depth`` 0 in cycle X
+       caps the bucket at 0 in the cycle of a grant, the pending spend then
+       takes the count from 0 to 15, and the backlog leaves the egress pins
+       from cycle X + 9 on while the partition is still throttled.
+     - high
+     - The count that the allocator sees stops at zero, so no grant
+       follows the one in cycle X + 3 until the throttle ends.
+     - depth_zero run (in the bench entry with the latency run), and the
+       model's check that no grant follows a cap to a depth of 0
 
 Release 1.1
 -----------

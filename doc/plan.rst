@@ -463,6 +463,10 @@ adds ``throttle_rate`` (in 1/256 of a request a cycle) to an 8-bit
 accumulator each cycle, and each overflow gives one token to each of the
 partition's eight buckets. Note that the rate is therefore per port, and the
 partition's total over the block is up to eight times ``throttle_rate``.
+A grant's token is taken off the bucket one cycle after the grant, so
+the count that the allocator sees is the bucket less the pending spend,
+held at zero. A cap to a ``bucket_depth`` of 0 can empty the bucket under a
+pending spend, and the count would otherwise wrap to 15.
 
 Configuration visibility
 ------------------------
