@@ -382,6 +382,41 @@ foreach inst $new_cells {
 
 # Fill within the reach of the registers makes room, and every start cell
 # else is locked. The reach grows until the room is ample.
+# Fill under a signal wire on the clear layers is left in place. A new cell
+# there would put its pins under another net's wire, and the router would
+# then move that wire (three such nets in run R31).
+proc wired_boxes {x0 y0 x1 y1} {
+    set layers [lmap name $::eco_clear_layers {[ord::get_db_tech] findLayer $name}]
+    set shape [odb::dbShape]
+    set boxes {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [lsearch -exact $layers [$shape getTechLayer]] < 0} {
+                continue
+            }
+            if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc under_wire {box boxes} {
+    foreach wired $boxes {
+        lassign $wired x0 y0 x1 y1
+        if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set new_area 0
 foreach inst $new_cells {
     set master [$inst getMaster]
@@ -396,12 +431,14 @@ while 1 {
     set y1 [expr {[tcl::mathfunc::max {*}[lmap inst $anchors {[$inst getBBox] yMax}]] + $reach}]
     set room {}
     set room_area 0
+    set wired [wired_boxes $x0 $y0 $x1 $y1]
     foreach inst [$block getInsts] {
         if {![is_fill $inst]} {
             continue
         }
         set box [$inst getBBox]
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1
+            && ![under_wire $box $wired]} {
             lappend room $inst
             set room_area [expr {$room_area + double([$box getDX]) * [$box getDY]}]
         }

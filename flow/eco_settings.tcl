@@ -13,6 +13,7 @@ set eco_mux_cell AO22x1_ASAP7_75t_SL
 set eco_decode_cells {low AND4x1_ASAP7_75t_R middle AND3x1_ASAP7_75t_R high NOR2x1_ASAP7_75t_R select AND3x4_ASAP7_75t_R select_n NAND3x2_ASAP7_75t_R}
 set eco_fill_reach 4.0                ;# um around the registers where fill makes room for the new cells
 set eco_room_factor 3.0               ;# free area over the new cells' area that the reach must give
+set eco_clear_layers {M1 M2}         ;# no signal wire on these may cross fill that makes room
 set eco_tie_pair_gap 0.5              ;# um, most that a tie-high and tie-low pair may stand apart
 set eco_antenna_passes 3
 set eco_rounds 3                      ;# repair and route rounds before the stage gives up
