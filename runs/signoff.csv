@@ -18,20 +18,20 @@ fibrolite_xbar,wire_length_um,571122
 fibrolite_xbar_1200,bench_idle_latency_cycles,8
 fibrolite_xbar_1200,bench_requests_per_cycle,8
 fibrolite_xbar_1200,bench_throttle_cycles,3
-fibrolite_xbar_1200,cell_area_um2,17141.3
+fibrolite_xbar_1200,cell_area_um2,16999.5
 fibrolite_xbar_1200,core_area_um2,43235.7
 fibrolite_xbar_1200,die_area_um2,44157.5
 fibrolite_xbar_1200,excepted_endpoints,112
 fibrolite_xbar_1200,exceptions,18
-fibrolite_xbar_1200,hold_slack_ns,0.006795
+fibrolite_xbar_1200,hold_slack_ns,0.006289
 fibrolite_xbar_1200,max_delays_ns,0.833
 fibrolite_xbar_1200,period_ns,0.833
-fibrolite_xbar_1200,power_mw,109.363
-fibrolite_xbar_1200,requests_per_ns,9.83928
-fibrolite_xbar_1200,setup_slack_ns,0.019932
-fibrolite_xbar_1200,synth_cells,86973
+fibrolite_xbar_1200,power_mw,107.526
+fibrolite_xbar_1200,requests_per_ns,9.75475
+fibrolite_xbar_1200,setup_slack_ns,0.012887
+fibrolite_xbar_1200,synth_cells,86545
 fibrolite_xbar_1200,timed_endpoints,106180
-fibrolite_xbar_1200,wire_length_um,570307
+fibrolite_xbar_1200,wire_length_um,577439
 fibrolite_xbar_eco,bench_idle_latency_cycles,8
 fibrolite_xbar_eco,bench_requests_per_cycle,8
 fibrolite_xbar_eco,bench_throttle_cycles,3
