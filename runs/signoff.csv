@@ -35,16 +35,16 @@ fibrolite_xbar_1200,wire_length_um,577439
 fibrolite_xbar_eco,bench_idle_latency_cycles,8
 fibrolite_xbar_eco,bench_requests_per_cycle,8
 fibrolite_xbar_eco,bench_throttle_cycles,3
-fibrolite_xbar_eco,cell_area_um2,16770.7
+fibrolite_xbar_eco,cell_area_um2,16747.2
 fibrolite_xbar_eco,core_area_um2,43235.7
 fibrolite_xbar_eco,die_area_um2,44157.5
 fibrolite_xbar_eco,excepted_endpoints,112
 fibrolite_xbar_eco,exceptions,18
-fibrolite_xbar_eco,hold_slack_ns,0.006862
+fibrolite_xbar_eco,hold_slack_ns,0.006748
 fibrolite_xbar_eco,max_delays_ns,0.909
 fibrolite_xbar_eco,period_ns,0.909
-fibrolite_xbar_eco,power_mw,99.2735
-fibrolite_xbar_eco,setup_slack_ns,0.015882
-fibrolite_xbar_eco,synth_cells,86264
+fibrolite_xbar_eco,power_mw,99.6747
+fibrolite_xbar_eco,setup_slack_ns,0.014459
+fibrolite_xbar_eco,synth_cells,85211
 fibrolite_xbar_eco,timed_endpoints,106180
-fibrolite_xbar_eco,wire_length_um,563555
+fibrolite_xbar_eco,wire_length_um,562540
