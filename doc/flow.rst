@@ -273,7 +273,8 @@ the end of placement, clock tree and global route
 (``endpoint_slack_STAGE.tsv`` in the reports) with its slack at sign-off,
 at the slow corner in the func mode. No endpoint has failed sign-off in
 any run so far, so the margin needed is the offset, stage minus sign-off, on
-the endpoint closest to failing. Each written margin covers every run.
+the endpoint closest to failing. Each written margin covers every run but
+R31, whose clock tree needed 60.3 ps against the 60 written.
 
 .. list-table:: Margin needed by run, ps
    :header-rows: 1
@@ -286,6 +287,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - R13
      - R15
      - R29
+     - R31
      - Written
    * - placement
      - 194.0
@@ -295,6 +297,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 36.1
      - 34.6
      - 199.0
+     - 198.3
      - 200
    * - clock tree
      - 32.5
@@ -304,6 +307,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 9.3
      - 7.9
      - 34.9
+     - 60.3
      - 60
    * - global route
      - 1.4
@@ -313,6 +317,7 @@ the endpoint closest to failing. Each written margin covers every run.
      - 2.3
      - 0.8
      - -1.1
+     - 6.5
      - 10
 
 The R06 figures were taken from that layout's saved stage databases, timed
@@ -328,10 +333,13 @@ since setup repair runs with a margin of 0. They tell how far a stage's
 timing can be trusted, and ``make check-margins`` holds them to the routed
 run. Only the global-route margin is judged. An escape is an endpoint that
 meets the margin at global route and fails sign-off, and none has been seen
-(runs R07, R09, R10, R13, R15 and R29). The R29 layout, with the repaired
-RTL and the kit's hold buffer alone, needed 199.0 ps at placement, 1.0 ps
-inside the written 200. The placement and clock-tree margins are
-reported beside it.
+(runs R07, R09, R10, R13, R15, R29 and R31). The R29 layout, with the
+repaired RTL and the kit's hold buffer alone, needed 199.0 ps at
+placement, 1.0 ps inside the written 200. The R31 layout, with the token
+bucket repair as well, needed 198.3 ps at placement and 60.3 ps after the
+clock tree, 0.3 ps over the written 60. The placement and clock-tree
+margins are reported beside the judged one, and were not raised, since a
+change of ``flow/settings.tcl`` would rebuild every layout.
 
 Hold margin
 ~~~~~~~~~~~
@@ -356,26 +364,30 @@ and the closing run R15 by 7.5 ps with 2,888 (182.5 um\ :sup:`2`).
 Correlation record
 ------------------
 
-.. list-table:: Correlation with sign-off, closing run R15 (commit 3b6a9e5) and the repaired release 1.1 in R29 (commit f8af70a)
+.. list-table:: Correlation with sign-off, closing run R15 (commit 3b6a9e5), the repaired release 1.1 in R29 (commit f8af70a) and with the token bucket repair in R31 (commit 4d64700)
    :header-rows: 1
 
    * - Figure
      - Target
      - R15
      - R29
+     - R31
    * - wire capacitance at global route against extraction, median, nets
        over 20 um
      - within 10%
      - -3.7% (6,402 nets)
      - -3.8% (5,928 nets)
+     - -4.0% (6,165 nets)
    * - the same, nine nets in ten
      - within 25%
      - 18.5%
      - 18.8%
+     - 19.0%
    * - global-route margin escapes
      - 0
      - 0 (0.8 ps needed against 10)
      - 0 (-1.1 ps needed against 10)
+     - 0 (6.5 ps needed against 10)
 
 Both targets were met on each run that said SIGNOFF PASS. The clock nets
 alone read +7.2% at the median and 17.4% for nine in ten.
@@ -680,10 +692,13 @@ The round
    cells), one ``AO22`` in front of each ``read_hold`` D pin, and a tie-high
    and tie-low pair for each bit. Each mux takes its revision bit from one
    cell of its pair. The ties are marked do-not-touch.
-3. Placement. Fill within ``eco_fill_reach`` of the registers makes room.
-   Each tie pair takes the place of one fill cell next to its register, so
-   the two stand side by side. Every start cell is locked and the other new
-   cells are legalized next to their registers.
+3. Placement. Fill within ``eco_fill_reach`` of the registers makes room,
+   except fill that a signal wire on ``eco_clear_layers`` (M1 and M2)
+   crosses. A new cell under another net's wire puts its pins under that
+   wire, and the router then moves the neighbour (three nets in run R31,
+   one over the goal). Each tie pair takes the place of one fill cell next
+   to its register, so the two stand side by side. Every start cell is
+   locked and the other new cells are legalized next to their registers.
 4. Global route closes the incremental session, and its database is written
    (``eco_groute.odb``), so that the layer RC check can estimate every net
    of the ECO layout. The wires of every net whose pins changed or moved are
@@ -836,10 +851,10 @@ buffers at FF that cost setup at SS.
   margin at each fast scene without it. The repair then adds back what the
   global routes need.
 
-The input registers' clock is not moved. In R29 the input paths hold
-1,753 of the grade's 4,259 hold buffers (``BUFx2`` RVT), and the worst
-setup path is an ingress input (+19.9 ps at sign-off). The clocks group
-held the input registers within the port skew limit of 41.65 ps (17.2 ps
+The input registers' clock is not moved. In R31 the input paths hold
+1,603 of the grade's 3,857 hold buffers (``BUFx2`` RVT), and the worst
+setup path is an ingress input (+12.9 ps at sign-off). The clocks group
+held the input registers within the port skew limit of 41.65 ps (16.3 ps
 at SS).
 
 Power grid
@@ -857,8 +872,9 @@ no track is lost. The M9 straps, the ring and the feed points are the
 block's. On release 1.1's routed layout with the grade's power, this took
 VSS from 14.2 to 12.1 mV (1.73%) and VDD from 7.44 to 8.39 mV (1.20%)
 (run R24). On the grade's own layout VSS read 1.70% (11.9 mV) and VDD
-1.25% (8.77 mV) in run R27, and 1.76% (12.3 mV) and 1.21% with the
-repaired RTL in run R29.
+1.25% (8.77 mV) in run R27, 1.76% (12.3 mV) and 1.21% with the
+repaired RTL in run R29, and 1.87% (13.1 mV) and 1.41% with the token
+bucket repair in run R31.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -872,28 +888,32 @@ settings file.
    * - Stage
      - Needed (R26)
      - Needed (R29)
+     - Needed (R31)
      - Written
      - Escapes
    * - placement
      - 217.3 ps
      - 115.6 ps
+     - 130.5 ps
      - 220 ps
      - 0
    * - clock tree
      - 94.8 ps
      - 11.3 ps
+     - 30.7 ps
      - 95 ps
      - 0
    * - global route
      - 1.4 ps
      - 3.0 ps
+     - -1.2 ps
      - 10 ps
      - 0
 
 Placement and the clock tree ran further ahead of sign-off than in the
 block (194 and 59 ps) in R26, because repair after them does more at
-833 ps. With the repaired RTL (R29) they needed less, and the written
-margins were kept.
+833 ps. With the repaired RTL (R29 and R31) they needed less, and the
+written margins were kept.
 Global route stays within the block's 10 ps, so the route entry and the
 repair aim are unchanged.
 

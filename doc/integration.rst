@@ -30,10 +30,10 @@ The ports, formats, protocols and registers are given in the interface
 specification. Unless a figure names another run, it comes from the closing
 run R15 (commit 3b6a9e5), the whole sign-off command on a layout built from
 an empty build folder, which said SIGNOFF PASS. R15's placement and clock
-tree are those of the earlier run R13. The repaired layouts of run R29 keep
-the pins, outline and grid, and their timing views under ``views/`` and
-``views/eco/`` replace R15's. Their sign-off figures are in that run's
-record.
+tree are those of the earlier run R13. The repaired layouts of runs R29
+and R31 keep the pins, outline and grid, and the timing views of R31
+under ``views/`` and ``views/eco/`` replace R15's. Their sign-off figures
+are in that run's record.
 
 Clocks
 ------

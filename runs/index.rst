@@ -8,8 +8,9 @@ give.
 
 ``runs/signoff.csv`` holds the figures of ``fibrolite_xbar`` (release
 1.0), which R17 wrote with the same values as R15, of
-``fibrolite_xbar_eco`` and ``fibrolite_xbar_1200``, the repaired releases
-1.1 and 1.2, written by R29. Releases 1.1 and 1.2 as released were
+``fibrolite_xbar_eco`` and ``fibrolite_xbar_1200``, releases 1.1 and 1.2
+with the token bucket repair, written by R31. Releases 1.1 and 1.2 as
+released were
 recorded by R17 and R27, and their rows stand in the file at commits
 37a9d56 and 21318b7. The sign-off command
 writes it when run with ``--record``, and compares later runs with it.
@@ -336,3 +337,16 @@ writes it when run with ``--record``, and compares later runs with it.
      - 0 (router and deck)
      - \-
      - the repaired parts' release bars, SIGNOFF PASS with the record
+   * - R31
+     - 5fe8870 to 4d64700
+     - releases 1.1 and 1.2 with the token bucket repair, both sign-off
+       configurations and own checks
+     - +14.5 (1.1), +12.9 (1.2)
+     - 0
+     - +6.7, +6.3 (FF)
+     - \-
+     - 0 (router and deck)
+     - \-
+     - the token bucket repair; release 1.1 failed its goal of 64 rerouted
+       nets with 65 until the ECO kept off wired fill, then SIGNOFF PASS
+       for both
