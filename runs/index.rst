@@ -350,3 +350,14 @@ writes it when run with ``--record``, and compares later runs with it.
      - the token bucket repair; release 1.1 failed its goal of 64 rerouted
        nets with 65 until the ECO kept off wired fill, then SIGNOFF PASS
        for both
+   * - R32
+     - 305478b, e445961
+     - release runs of releases 1.1 and 1.2 with the token bucket repair on
+       R31's layouts
+     - +14.5 (1.1), +12.9 (1.2)
+     - 0
+     - +6.7, +6.3 (FF)
+     - \-
+     - 0 (router and deck)
+     - \-
+     - the release bars, SIGNOFF PASS with the record for both
